@@ -519,7 +519,9 @@ module dumaguete_ec
   logic [SLOT_BITS-1:0] sb_write_slot;
   logic                 sb_write_beat;
   logic                 result_nonzero;
+  logic                 rebuild_coming_next;
   logic                 rebuild_coming;
+  logic                 other_coming;
   logic                 result_valid;
   logic                 result_rebuild;
   logic                 result_data_valid;
@@ -640,7 +642,9 @@ module dumaguete_ec
     .sb_write_slot            (sb_write_slot),
     .sb_write_beat            (sb_write_beat),
     .result_nonzero           (result_nonzero),
+    .rebuild_coming_next      (rebuild_coming_next),
     .rebuild_coming           (rebuild_coming),
+    .other_coming             (other_coming),
     .result_valid             (result_valid),
     .result_rebuild           (result_rebuild),
     .result_data_valid        (result_data_valid),
@@ -771,24 +775,26 @@ module dumaguete_ec
   // ==========================================================================
 
   dumaguete_egress u_egress (
-    .clk               (core_clk),
-    .srst_n            (core_srst_n),
-    .scan_en           (scan_en),
-    .reserve_rebuild   (reserve_rebuild),
-    .reserve_other     (reserve_other),
-    .rebuild_available (rebuild_available),
-    .other_available   (other_available),
-    .rebuild_coming    (rebuild_coming),
-    .result_valid      (result_valid),
-    .result_rebuild    (result_rebuild),
-    .result_status     (result_status),
-    .result_tag        (result_tag),
-    .result_data       (result_data_valid ? result_p : 512'd0),
-    .rsp_valid         (rsp_valid),
-    .rsp_ready         (rsp_ready),
-    .rsp_status        (rsp_status),
-    .rsp_tag           (rsp_tag),
-    .rsp_data          (rsp_data)
+    .clk                 (core_clk),
+    .srst_n              (core_srst_n),
+    .scan_en             (scan_en),
+    .reserve_rebuild     (reserve_rebuild),
+    .reserve_other       (reserve_other),
+    .rebuild_available   (rebuild_available),
+    .other_available     (other_available),
+    .rebuild_coming_next (rebuild_coming_next),
+    .rebuild_coming      (rebuild_coming),
+    .other_coming        (other_coming),
+    .result_valid        (result_valid),
+    .result_rebuild      (result_rebuild),
+    .result_status       (result_status),
+    .result_tag          (result_tag),
+    .result_data         (result_data_valid ? result_p : 512'd0),
+    .rsp_valid           (rsp_valid),
+    .rsp_ready           (rsp_ready),
+    .rsp_status          (rsp_status),
+    .rsp_tag             (rsp_tag),
+    .rsp_data            (rsp_data)
   );
 
 endmodule

@@ -16,8 +16,10 @@ module dumaguete_egress
   output logic         rebuild_available,
   output logic         other_available,
 
-  // Completing rebuild item in S3, and the completing item in S4
+  // Completing items in S2 and S3, and the completing item in S4
+  input  logic         rebuild_coming_next,
   input  logic         rebuild_coming,
+  input  logic         other_coming,
   input  logic         result_valid,
   input  logic         result_rebuild,
   input  logic [1:0]   result_status,
@@ -137,6 +139,56 @@ module dumaguete_egress
   assign rebuild_push        = result_to_rebuild & !load_rebuild_result;
   assign other_push          = result_to_other & !load_other_result;
 
+  logic [ENTRIES-1:0] rebuild_valid_next;
+  logic [ENTRIES-1:0] other_valid_next;
+  logic               rebuild_head_next;
+  logic               rebuild_tail_next;
+  logic               other_head_next;
+  logic               other_tail_next;
+
+  always_comb begin
+    rebuild_valid_next = rebuild_valid;
+    rebuild_head_next  = rebuild_head;
+    rebuild_tail_next  = rebuild_tail;
+    other_valid_next   = other_valid;
+    other_head_next    = other_head;
+    other_tail_next    = other_tail;
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rebuild_push & (rebuild_tail == 1'(e))) begin
+        rebuild_valid_next[e] = 1'b1;
+      end
+
+      if (load_rebuild_queue & (rebuild_head == 1'(e))) begin
+        rebuild_valid_next[e] = 1'b0;
+      end
+
+      if (other_push & (other_tail == 1'(e))) begin
+        other_valid_next[e] = 1'b1;
+      end
+
+      if (load_other_queue & (other_head == 1'(e))) begin
+        other_valid_next[e] = 1'b0;
+      end
+    end
+
+    if (rebuild_push) begin
+      rebuild_tail_next = !rebuild_tail;
+    end
+
+    if (load_rebuild_queue) begin
+      rebuild_head_next = !rebuild_head;
+    end
+
+    if (other_push) begin
+      other_tail_next = !other_tail;
+    end
+
+    if (load_other_queue) begin
+      other_head_next = !other_head;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       rebuild_valid <= '0;
@@ -146,25 +198,12 @@ module dumaguete_egress
       other_head    <= 1'b0;
       other_tail    <= 1'b0;
     end else begin
-      if (rebuild_push) begin
-        rebuild_valid[rebuild_tail] <= 1'b1;
-        rebuild_tail                <= !rebuild_tail;
-      end
-
-      if (load_rebuild_queue) begin
-        rebuild_valid[rebuild_head] <= 1'b0;
-        rebuild_head                <= !rebuild_head;
-      end
-
-      if (other_push) begin
-        other_valid[other_tail] <= 1'b1;
-        other_tail              <= !other_tail;
-      end
-
-      if (load_other_queue) begin
-        other_valid[other_head] <= 1'b0;
-        other_head              <= !other_head;
-      end
+      rebuild_valid <= rebuild_valid_next;
+      other_valid   <= other_valid_next;
+      rebuild_head  <= rebuild_head_next;
+      rebuild_tail  <= rebuild_tail_next;
+      other_head    <= other_head_next;
+      other_tail    <= other_tail_next;
     end
   end
 
@@ -174,7 +213,6 @@ module dumaguete_egress
 
   logic [1:0]   next_status;
   logic [7:0]   next_tag;
-  logic [511:0] next_data;
 
   always_comb begin
     if (next_rebuild_queue) begin
@@ -189,20 +227,23 @@ module dumaguete_egress
     end
   end
 
-  // One AND-OR level over the five sources of the data
-  assign next_data = (rebuild_data[0] & {512{next_rebuild_queue & !rebuild_head}})
-                   | (rebuild_data[1] & {512{next_rebuild_queue & rebuild_head}})
-                   | (other_data[0] & {512{next_other_queue & !other_head}})
-                   | (other_data[1] & {512{next_other_queue & other_head}})
-                   | (result_data & {512{next_rebuild_result | next_other_result}});
+  logic rsp_valid_next;
+
+  always_comb begin
+    if (port_empty) begin
+      rsp_valid_next = load_any;
+    end else if (rsp_ready) begin
+      rsp_valid_next = 1'b0;
+    end else begin
+      rsp_valid_next = rsp_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       rsp_valid <= 1'b0;
-    end else if (port_empty) begin
-      rsp_valid <= load_any;
-    end else if (rsp_ready) begin
-      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= rsp_valid_next;
     end
   end
 
@@ -216,10 +257,76 @@ module dumaguete_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_any) begin
-      rsp_data <= next_data;
+  // The data register is split into eight groups of 64 bits, and each group
+  // decides its own load from private copies of the queue state and of the
+  // tracker's completion flags. A shared select would fan out to 512 bits
+  // across the die.
+  for (genvar g = 0; g < 8; g++) begin : gen_data_group
+    logic [ENTRIES-1:0] copy_rebuild_valid;
+    logic [ENTRIES-1:0] copy_other_valid;
+    logic               copy_rebuild_head;
+    logic               copy_other_head;
+    logic               copy_rsp_valid;
+    logic               copy_rebuild_coming;
+    logic               copy_to_rebuild;
+    logic               copy_to_other;
+    logic               group_rebuild_queued;
+    logic               group_other_queued;
+    logic               group_other_allowed;
+    logic               group_rebuild_queue;
+    logic               group_rebuild_result;
+    logic               group_other_queue;
+    logic               group_other_result;
+    logic               group_load;
+    logic [63:0]        group_data;
+    logic [63:0]        group_register;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        copy_rebuild_valid  <= '0;
+        copy_other_valid    <= '0;
+        copy_rebuild_head   <= 1'b0;
+        copy_other_head     <= 1'b0;
+        copy_rsp_valid      <= 1'b0;
+        copy_rebuild_coming <= 1'b0;
+        copy_to_rebuild     <= 1'b0;
+        copy_to_other       <= 1'b0;
+      end else begin
+        copy_rebuild_valid  <= rebuild_valid_next;
+        copy_other_valid    <= other_valid_next;
+        copy_rebuild_head   <= rebuild_head_next;
+        copy_other_head     <= other_head_next;
+        copy_rsp_valid      <= rsp_valid_next;
+        copy_rebuild_coming <= rebuild_coming_next;
+        copy_to_rebuild     <= rebuild_coming;
+        copy_to_other       <= other_coming;
+      end
     end
+
+    assign group_rebuild_queued = copy_rebuild_valid[copy_rebuild_head];
+    assign group_other_queued   = copy_other_valid[copy_other_head];
+    assign group_other_allowed  = !group_rebuild_queued & !copy_to_rebuild & !copy_rebuild_coming;
+    assign group_rebuild_queue  = group_rebuild_queued;
+    assign group_rebuild_result = !group_rebuild_queued & copy_to_rebuild;
+    assign group_other_queue    = group_other_allowed & group_other_queued;
+    assign group_other_result   = group_other_allowed & !group_other_queued & copy_to_other;
+    assign group_load           = !copy_rsp_valid
+                                & (group_rebuild_queue | group_rebuild_result | group_other_queue | group_other_result);
+
+    // One AND-OR level over the five sources of the data
+    assign group_data = (rebuild_data[0][g*64 +: 64] & {64{group_rebuild_queue & !copy_rebuild_head}})
+                      | (rebuild_data[1][g*64 +: 64] & {64{group_rebuild_queue & copy_rebuild_head}})
+                      | (other_data[0][g*64 +: 64] & {64{group_other_queue & !copy_other_head}})
+                      | (other_data[1][g*64 +: 64] & {64{group_other_queue & copy_other_head}})
+                      | (result_data[g*64 +: 64] & {64{group_rebuild_result | group_other_result}});
+
+    always_ff @(posedge clk) begin
+      if (group_load) begin
+        group_register <= group_data;
+      end
+    end
+
+    assign rsp_data[g*64 +: 64] = group_register;
   end
 
   // ==========================================================================

@@ -139,8 +139,10 @@ module dumaguete_tracker
   output logic                          sb_write_beat,
   input  logic                          result_nonzero,
 
-  // Completing rebuild item in S3, and the completing item in S4
+  // Completing items in S2 and S3, and the completing item in S4
+  output logic                          rebuild_coming_next,
   output logic                          rebuild_coming,
+  output logic                          other_coming,
   output logic                          result_valid,
   output logic                          result_rebuild,
   output logic                          result_data_valid,
@@ -671,10 +673,39 @@ module dumaguete_tracker
   assign item_single = !item_acc;
 
   // ==========================================================================
+  // S0: head advance
+  // ==========================================================================
+
+  // The same decision as take_request on the head's last cycle, formed for
+  // each beat apart so that the beat flop selects only at the end. It
+  // reaches the stripe match of every slot in the ingress.
+  logic locked_read;
+  logic locked_advance;
+  logic open_line_advance;
+  logic open_advance;
+
+  assign locked_read    = !lock_seed
+                        & !same_line(s1_acc, s1_slot, s1_beat, lock_slot, 1'b1)
+                        & !same_line(s2_acc, s2_slot, s2_beat, lock_slot, 1'b1)
+                        & !same_line(s3_acc, s3_slot, s3_beat, lock_slot, 1'b1);
+  assign locked_advance = lock_request & !(lock_odb_write & s2_odb_read) & !(locked_read & s4_writes_back & s4_beat);
+
+  if (BEATS == 1) begin : gen_one_beat_advance
+    assign open_line_advance = continuation_ok;
+  end else begin : gen_two_beat_advance
+    // A line with data leaves on its second beat, so only a refused line,
+    // which carries no data and takes one cycle, leaves on the first
+    assign open_line_advance = write_error & (!line_last | other_available);
+  end
+
+  assign open_advance = head_valid & head_known & (entry_valid == '0)
+                      & (continuation ? open_line_advance : admission_ok & ((BEATS == 1) | !head_accumulates));
+
+  // ==========================================================================
   // S0: effects
   // ==========================================================================
 
-  assign head_advance     = take_request & (last_beat | item_single);
+  assign head_advance     = s0_beat ? locked_advance : open_advance;
   assign head_admit       = take_admission;
   assign allocate         = take_admission;
   assign return_release   = (take_return & (last_beat | item_single)) ? chosen : '0;
@@ -1178,7 +1209,9 @@ module dumaguete_tracker
     end
   end
 
+  assign rebuild_coming_next = s2_complete & s2_rebuild;
   assign rebuild_coming    = s3_complete & s3_rebuild;
+  assign other_coming      = s3_complete & !s3_rebuild;
   assign result_rebuild    = s4_rebuild;
   assign result_data_valid = s4_rebuild | ((s4_op == OP_SCRUB) & !s4_error);
   assign result_tag        = s4_tag;
