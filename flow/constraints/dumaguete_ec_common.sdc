@@ -136,9 +136,10 @@ set_max_delay 833 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay 0 {*}$core_outside [get_ports scan_en]
-
     # The flow times scan_en as a static input, bounded to one core cycle
+    # from the clock's source. Counted from the mean register arrival, as a
+    # port budget, the tree's insertion delay would come out of that cycle.
+    set_input_delay 0 -clock core_clk [get_ports scan_en]
     set_max_delay 833 -ignore_clock_latency -from [get_ports scan_en]
 
     # scan_en is static while either clock runs, so it has no hold requirement
