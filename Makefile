@@ -112,7 +112,7 @@ $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan signoff-early model bench xprop test signoff clean
+.PHONY: check-floorplan signoff-early model bench xprop test signoff handoff clean
 
 # The checks judge the globally placed database unless told otherwise
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -136,7 +136,7 @@ xprop:
 # What CI runs once its tools are installed
 test:
 	python3 -m pytest -q tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(DESIGN).ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(DESIGN).ci
 	tests/run_xprop.sh
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory signoff-early
@@ -146,6 +146,25 @@ test:
 signoff: final model xprop
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    libs=$$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n 's/^[A-Z_]*: //p'); \
+	    HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_RESULTS=$(RESULTS) HANDOFF_OUT=$(HANDOFF) \
+	        openroad -no_splash -exit $(SCRIPTS)/handoff_views.tcl; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp flow/constraints/$(DESIGN)_common.sdc flow/constraints/$(DESIGN)_func.sdc \
+	    flow/constraints/$(DESIGN)_shift.sdc $(HANDOFF)/
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT) \

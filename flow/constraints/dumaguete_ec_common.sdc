@@ -50,7 +50,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for integration is written without the drivers, which it
+# would count into every arc
+if {![info exists ::dumaguete_timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
