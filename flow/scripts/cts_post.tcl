@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# The nets of the tree below root whose loads include register clock pins
+# The ungated nets of the tree below root whose loads include flip-flop
+# clock pins. Clock gates count as sequential masters, but they sit a gated
+# subtree ahead of their registers, so the nets that feed them are too early
+# and the nets behind them carry another enable.
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -22,9 +25,9 @@ proc leaf_nets {root} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential]} {
+            if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
                 set has_register 1
-            } elseif {[regexp {^(BUF|CLKBUF|INV|ICG)} [$master getName]]} {
+            } elseif {[regexp {^(BUF|CLKBUF|INV)} [$master getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
