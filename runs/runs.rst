@@ -16,9 +16,10 @@ R03    see R03    32      placement     -82.0      -23.6       \-    \-        \
 R04    14b0cde    32      placement     -101.8     -11.8       \-    \-        \-    11,978 (synthesis)
 R06    b7aeea4    32      placement     -77.1      -4.7        \-    \-        \-    12,147 (synthesis)
 R07    e10c631    32      placement     -61.2      -3.9        \-    \-        \-    12,100 (synthesis)
+R08    96b083d    32      placement     -32.6      -2.07       \-    \-        \-    14,088 (placed)
 =====  =========  ======  ============  =========  ==========  ====  ========  ====  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
-``r07_place_32.rst``, and ``r05_synthesis_view.rst``
+``r07_place_32.rst``, ``r08_place_32.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
