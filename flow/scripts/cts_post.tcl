@@ -9,24 +9,26 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# The ungated nets of the tree below root whose loads include flip-flop
-# clock pins. Clock gates count as sequential masters, but they sit a gated
-# subtree ahead of their registers, so the nets that feed them are too early
-# and the nets behind them carry another enable.
-proc leaf_nets {root} {
+# The nets of the tree below root that feed clock gates. These end a gated
+# subtree ahead of the registers, and an SRAM on them is clocked about 250 ps
+# before the flip-flops. That skew gives the macro inputs their 50 ps of hold
+# without buffers (on the register leaves, hold repair ran out at 18,966
+# buffers) and still leaves the write-back register a whole stage into the
+# macro.
+proc gate_nets {root} {
     set leaves {}
     set pending [list $root]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set has_register 0
+        set feeds_gate 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
-                set has_register 1
+            if {[string match "ICG*" [$master getName]]} {
+                set feeds_gate 1
             } elseif {[regexp {^(BUF|CLKBUF|INV)} [$master getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -35,14 +37,14 @@ proc leaf_nets {root} {
                 }
             }
         }
-        if {$has_register} {
+        if {$feeds_gate} {
             lappend leaves $net
         }
     }
     return $leaves
 }
 
-# Each SRAM clock pin joins the leaf net whose driver lies nearest to it
+# Each SRAM clock pin joins the gate-feeding net whose driver lies nearest to it
 foreach entry $::sram_clock_pins {
     lassign $entry name root_name
     set inst [$block findInst $name]
@@ -51,7 +53,7 @@ foreach entry $::sram_clock_pins {
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance 0
-    foreach net [leaf_nets $root] {
+    foreach net [gate_nets $root] {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [$iterm getAvgXY] found dx dy
