@@ -142,10 +142,22 @@ test:
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan
 
-# Everything from a clean checkout to the sign-off verdict
-signoff: final model xprop
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+# Everything from a clean checkout to the sign-off verdict. Every check runs
+# even when an earlier one fails, and the target fails if any did.
+CHECKS = build/checks
+
+signoff: final handoff
+	mkdir -p $(CHECKS)
+	status=0; \
+	$(MAKE) --no-print-directory model || status=1; \
+	tests/run_xprop.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_place.odb || status=1; \
+	tests/run_scan_shift.sh $(RESULTS)/6_final.odb $(CHECKS)/scan_shift || status=1; \
+	$(OPENROAD_PYTHON) $(SCRIPTS)/layout_checks.py --odb $(RESULTS)/6_final.odb \
+	    --floorplan $(RESULTS)/2_floorplan.odb --spef-slow $(RESULTS)/6_final.spef \
+	    --spef-fast $(RESULTS)/6_final.spef --out $(CHECKS)/layout || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
