@@ -130,8 +130,24 @@ both            shift      100 MHz     as func       scan chains
 
 The two functional clocks are asynchronous. Setup is closed at SS (0.63 V,
 100 C) with 5% OCV, and hold at FF. The clock enters on the west edge and the
-tree is balanced along the long axis. The SRAM clock pins join the register
-tree after it is built.
+tree is balanced along the long axis. The SRAM clock pins are taken off the
+net before the tree is built and join it afterwards on the nets that feed the
+clock gates, about 250 ps ahead of the registers. The early macro clock gives
+the macro inputs their 50 ps hold time without buffers and moves the same
+time from the write path, which starts at a register, to the read path, which
+starts at the macro's 218 ps clock-to-output.
+
+The tree is held to the targets below at the slow corner, measured over the
+clock pins of the flip-flops with the SDC's derates.
+
+=========================  ===========  ==========================================
+Item                       Target       Reason
+=========================  ===========  ==========================================
+``core_clk`` insertion     400 ps       OCV on an unshared clock path costs 5% of
+                                        its delay on each side of a path
+``core_clk`` skew          60 ps        skew between scan neighbours becomes hold
+                                        buffers on the shift paths
+=========================  ===========  ==========================================
 
 Wide internal registers (pipeline line, product, operand, accumulator,
 write-back and context registers, and queue data entries) are gated by ICG
@@ -1023,7 +1039,25 @@ Run                 Content
 ==================  ==========================================================
 
 The resets are tested at the minimum length, alone and together, from a random
-start state. Besides the bench, a four-state simulation checks that no control
-output is unknown after reset. The scan shift simulation through each chain
-and the sign-off clocks check of the port-register skew need the layout with
-its clock tree, and have not been run yet.
+start state. The ``registers`` run also takes a FAULT word's rebuilt count to
+its saturation at 0xFFFF. Together the runs reach every line and branch of the
+RTL, and the mutation check of the sign-off runs on every change.
+
+Besides the bench, the project's own checks below cover what the sign-off
+command does not measure. Each fails when it cannot run.
+
+==========================  ====================================================
+Check                       Content
+==========================  ====================================================
+four-state simulation       Icarus, no control output unknown after reset
+scan shift simulation       the gate netlist of a database with ``scan_en`` at 1,
+                            a random pattern of two chain lengths into all 32
+                            chains at once, every bit checked at ``scan_out``
+                            after exactly the chain's length, with the chain's
+                            inversions
+layout checks               4:1 outline, 52% utilization at the floorplan, SLVT
+                            share at most 32% of cells, ``core_clk`` insertion
+                            delay and skew (section 2.3) at each corner
+floorplan and scan check    macro row and orientations, keep-outs, pin edges,
+                            routing layers, chains traced from port to port
+==========================  ====================================================
