@@ -6,6 +6,9 @@
 include = "signoff/dumaguete_ec.limits.toml"
 design  = "design.json"
 
+# About 110,000 cells after the clock tree and repair
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/dumaguete_ec/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/dumaguete_ec/base/6_final.odb"
