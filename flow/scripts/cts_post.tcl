@@ -85,7 +85,9 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# Scan neighbours on branches up to 130 ps apart need more hold buffers than
+# the stock fifth of the cell count
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
