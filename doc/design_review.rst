@@ -8,7 +8,9 @@ Dumaguete-EC Design Review
 The plan was reviewed before design work by working concrete cases through it:
 normal operation, limits and errors, resets and mode changes, and the
 budgets. Rows R1 to R14 come from the first review and rows R15 to R20 from a
-second review of the fixed plan. Each row below gives the failing case, its
+second review of the fixed plan. Row R21 was found by the global routing of
+run R10. Its fix changes the floorplan, which then gets the same review.
+Each row below gives the failing case, its
 severity, the fix in the design as built, and the test or run that covers it.
 Bench runs are named by their ``test`` plusarg.
 
@@ -105,4 +107,12 @@ R20   serious   An asynchronously asserted          Synchronous resets assert an
                 write but not its enable,           added edges.
                 corrupting another word of the
                 unreset macro.
+R21   serious   At 32 lanes every lane reads the    Open. The macro row must be     global route of run R10
+                low macros of the west half and     laid out again for 32 lanes,
+                the high macros of the east half.   each buffer's low and high
+                Their read data crosses the         macro around its lanes, with
+                back-to-back Q and old-data pairs,  bytes j and j + 32 pinned side
+                over which only M6 runs east to     by side.
+                west, and global routing overflows
+                by 112,378 on M2, M4 and M6.
 ====  ========  ==================================  ==============================  ============================

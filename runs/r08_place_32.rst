@@ -69,3 +69,16 @@ admission decision through the fault-map busy flag. WNS is 3.9% of the
 period, within the target of about 5% for the placed trial netlist, so the
 design goes on to the clock tree with these paths left to the post-tree
 repair.
+
+Mutants
+=======
+
+The mutation check of the sign-off on this RTL catches 26 of 30 mutants over
+all modules and 19 of 20 in control logic. Survivors 12, 13, 22 and 99 are
+those analysed in ``r05_synthesis_view.rst`` under their earlier numbers.
+Survivor 26 is new: the copy of the rebuild-coming flag in the second 64-bit
+group of the response register held at 0. That group can then load an other
+response's data one cycle before the rebuild result, which overwrites it in
+the next cycle while ``rsp_valid`` is still low, so ``rsp_data`` differs only
+while it is not valid. The bench checks response data only with
+``rsp_valid``, as the interface defines it.

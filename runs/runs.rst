@@ -4,22 +4,26 @@ Dumaguete-EC runs
 
 Each run that decided something is listed below with its record. Timing is
 at the slow corner with 5% OCV and the specification's uncertainty, ideal
-clocks before the clock tree. Overflow is the global router's; DRC is the
-detailed router's count. A dash means the stage was not reached.
+clocks before the clock tree and placement parasitics after it. Hold is at the
+slow corner. Overflow is the global router's; DRC is the detailed router's
+count. A dash means the stage was not reached or the figure not taken.
 
-=====  =========  ======  ============  =========  ==========  ====  ========  ====  =========================
-Run    Commit     LANES   Stage         WNS (ps)   TNS (ns)    Hold  Overflow  DRC   Area (std cells, um2)
-=====  =========  ======  ============  =========  ==========  ====  ========  ====  =========================
-R01    8e74673    64, 32  synthesis     \-         \-          \-    \-        \-    14,596 / 12,471
-R02    8e74673    64      placement     -158.0     -155.0      \-    \-        \-    14,596 (synthesis)
-R03    see R03    32      placement     -82.0      -23.6       \-    \-        \-    11,970 (synthesis)
-R04    14b0cde    32      placement     -101.8     -11.8       \-    \-        \-    11,978 (synthesis)
-R06    b7aeea4    32      placement     -77.1      -4.7        \-    \-        \-    12,147 (synthesis)
-R07    e10c631    32      placement     -61.2      -3.9        \-    \-        \-    12,100 (synthesis)
-R08    96b083d    32      placement     -32.6      -2.07       \-    \-        \-    14,088 (placed)
-=====  =========  ======  ============  =========  ==========  ====  ========  ====  =========================
+=====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
+Run    Commit     LANES   Stage         WNS (ps)   TNS (ns)    Hold    Overflow  DRC   Area (std cells, um2)
+=====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
+R01    8e74673    64, 32  synthesis     \-         \-          \-      \-        \-    14,596 / 12,471
+R02    8e74673    64      placement     -158.0     -155.0      \-      \-        \-    14,596 (synthesis)
+R03    see R03    32      placement     -82.0      -23.6       \-      \-        \-    11,970 (synthesis)
+R04    14b0cde    32      placement     -101.8     -11.8       \-      \-        \-    11,978 (synthesis)
+R06    b7aeea4    32      placement     -77.1      -4.7        \-      \-        \-    12,147 (synthesis)
+R07    e10c631    32      placement     -61.2      -3.9        \-      \-        \-    12,100 (synthesis)
+R08    96b083d    32      placement     -32.6      -2.07       \-      \-        \-    14,088 (placed)
+R09    5447c3b    32      clock tree    -42.7      -1.43       -91.5   \-        \-    16,177 (after repair)
+R10    88d22fd    32      global route  \-         \-          \-      156,764   \-    16,177 (clock tree)
+=====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
-``r07_place_32.rst``, ``r08_place_32.rst``, and ``r05_synthesis_view.rst``
+``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
+``r10_global_route.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.

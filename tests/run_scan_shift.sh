@@ -105,8 +105,9 @@ step "parameters" "$work/parameters.log" \
   python3 "$root/tests/scan_shift/chain_parameters.py" "$chains" "$work/generated"
 cat "$work/parameters.log"
 
+# Dummy loads of the clock tree leave their outputs unconnected
 step "build" "$work/build.log" \
-  verilator --binary --timing -j "$threads" --build-jobs "$threads" \
+  verilator --binary --timing -Wno-PINMISSING -j "$threads" --build-jobs "$threads" \
   --top-module scan_shift_tb --timescale 1ns/1ps -CFLAGS -O1 \
   -Mdir "$work/obj" -o scan_shift +incdir+"$work/generated" \
   "$work/models/cells.v" "$work/models/clock_gates.v" "$root"/rtl/macros/*.sv \

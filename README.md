@@ -8,30 +8,37 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 at 1.2 GHz (833 ps at the slow corner) with full scan. The design is described in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, and what chip integration must provide in `doc/integration.rst`.
 
-![Placement of dumaguete_ec, cells coloured by unit](runs/place.png)
+![Clock-tree database of dumaguete_ec, cells coloured by unit](runs/cts.png)
 
-Placement picture of run R04: the six 64x256 macros in one row across the middle, the fault table at
-the west edge, request and response registers in the north band, command and return registers in the south band.
+The clock-tree database of run R09: the six 64x256 macros in one row across the middle (P, Q and old-data
+buffer of the low half in the west, mirrored in the east), the fault table at the west edge, the tracker (dark
+blue) in the north band west of the centre, command and return registers in the south band.
 
 ## Targets and measured results
 
-The design is not signed off. It has reached placement; clock tree, routing, GDS and a whole sign-off run are the
-next work. Each figure below names the commit and the run that gave it.
+The design is not signed off. It has been placed, given a clock tree and globally routed; global routing overflows
+(design review R21), so detailed routing, the GDS and a whole sign-off run have not been made. Each figure below
+names the commit and the run that gave it.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -61.2 ps (7.3%), TNS -3.9 ns, 147 endpoints (not yet within 5%) | e10c631, runs/r07_place_32.rst |
-| fabric clock | 2,000 ps | met at placement | e10c631, R07 |
-| cells after synthesis | at most 104,000 (2 x 52,000) | 84,052 (92,809 after placement) | e10c631, R07 |
+| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -32.6 ps (3.9%), TNS -2.07 ns, 144 endpoints | 96b083d, runs/r08_place_32.rst |
+| core clock at SS after the clock tree | 833 ps | WNS -42.7 ps, TNS -1.43 ns (slow corner alone, placement parasitics); fast corner +57.6 ps | 5447c3b, runs/r09_clock_tree.rst |
+| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | -91.5 ps (slow), -91.2 ps (fast), mostly scan shift paths; 18,765 hold buffers | 5447c3b, R09 |
+| clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 416 to 575 ps, skew 158.8 ps (missed, `signoff/pending`) | 5447c3b, R09, `layout_checks.py` |
+| clock-pin slew | 60 ps at typical (sign-off clocks check) | 209.9 ps at the slow corner at the fault-table SRAM, 320 pins over 60 ps (not yet judged at typical) | 5447c3b, R09 |
+| global routing | no overflow | 112,378 at placement, 156,764 after the clock tree, on M2, M4 and M6 (design review R21) | 88d22fd, runs/r10_global_route.rst |
+| cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed, 109,445 after the clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
-| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 699d5f3, `signoff --only bench` |
-| rebuild latency | at most 9 cycles | 7 in the bench's runs, 9 worst over random seeds 3 to 30 (outside the bench list) | 699d5f3, `signoff --only bench` |
-| utilization | 52% at the start, 4:1 outline | 52.0% at floorplan, die 433.2 x 108.3 um | e10c631, R07 |
-| SLVT share | at most 32% of cells | 0% at placement (no timing repair yet) | e10c631, R07 |
-| scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 on core_clk (613 to 614) | e10c631, R07, check-floorplan |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 in control (95%); the 4 survivors are analysed as unobservable in `runs/r05_synthesis_view.rst` | 699d5f3, `signoff --only mutants` |
+| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 96b083d, `signoff --only bench` |
+| rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 3 to 30 (outside the bench list) | 96b083d, `signoff --only bench` |
+| utilization | 52% at the start, 4:1 outline | 52.01% at floorplan, die 432.918 x 108.270 um (3.999:1); 58.05% after the clock tree | 96b083d, R08; R09 |
+| SLVT share | at most 32% of cells | 0.97% after the clock-tree repair | 5447c3b, R09, `layout_checks.py` |
+| scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree database | 5447c3b, R09, `tests/run_scan_shift.sh` |
+| line and branch coverage | 90% | 100% of 1,156 lines, 100% of 446 branches | 6ff5692, `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 96b083d, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
-| hold at FF, clock skew, IR drop, DRC, LVS, power | sign-off limits | not run yet | |
+| IR drop, DRC, LVS, power, gate-level simulation, equivalence | sign-off limits | not run: no routed database | |
 
 ## Tools
 
@@ -43,11 +50,12 @@ Verilog 13, Python 3 with pytest, and rumur for the Murphi models (`apt-get inst
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants`, the four-state simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes |
 | `make model` | both Murphi models (about two minutes) |
 | `make bench`, `make xprop` | the testbench through `signoff`, the four-state simulation in Icarus |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the Murphi models, the four-state simulation, the floorplan and scan check, the scan shift simulation (`tests/run_scan_shift.sh`), the layout checks (`flow/scripts/layout_checks.py`) and `signoff run`; it fails if any of them fails |
+| `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a Liberty view for each corner under `build/handoff/` |
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
 
@@ -57,20 +65,30 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the behavioural models of the SRAM macros and the clock-gate cell (simulation only) |
 | `tb/` | the self-checking testbench (twelve runs) and the four-state simulation |
-| `model/`, `tests/` | the Python reference model with its tests and generated cases, the Murphi models |
-| `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan and clock-tree scripts |
+| `model/`, `tests/` | the Python reference model with its tests and generated cases, the Murphi models; the scan shift simulation (`tests/scan_shift/`) |
+| `flow/` | ORFS configuration, constraints by mode, floorplan, power grid, scan and clock-tree scripts, hand-off views, the layout checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
+- Floorplan at 32 lanes (design review R21): each lane reads the low macros in the west half and the high macros
+  in the east half, and global routing overflows on the east-west layers over the back-to-back Q and old-data
+  buffers (run R10). The macro row and the byte pin order are to be laid out again for 32 lanes; detailed
+  routing, fill, the GDS, the hand-off views, `make signoff` and the whole sign-off run in both modes wait for it.
+- Clock tree (run R09): skew 158.8 ps and insertion 575 ps against the targets of 60 ps and 400 ps, 18,765 hold
+  buffers on the scan shift paths, and clock-pin slews up to 210 ps at the slow corner.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
-  synthesis chose 32 lanes, whose bar is 500 (measured 501).
-- Placed timing: see the run table. Clock tree, routing, fill, GDS and the whole sign-off run have not been run.
+  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R09.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
 - At 32 lanes one case found by reading the RTL, and not yet simulated, takes ten cycles: an UPDATE seed's second
   beat stalls behind a completing UPDATE's old-data read whatever the beat, and a rebuild line waits behind it
   (specification section 9.3).
-- RTL freeze has not been declared; the outline will be fixed from the frozen netlist.
+- RTL freeze has not been declared, since the floorplan of R21 may call for RTL changes (the byte-to-lane order);
+  the outline will be fixed from the frozen netlist.
+- Mutant survivor 26 (a copy of the rebuild-coming flag in one 64-bit group of the response register) changes
+  `rsp_data` only while `rsp_valid` is low; the bench does not check data without valid.
+- `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
+  is a triage aid, not a check.
