@@ -16,6 +16,8 @@ WORK_HOME      ?= build/flow
 FLOW_VARIANT   ?= base
 # A trial lane count; empty keeps the RTL's default
 LANES          ?=
+RTL_LANES      := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/dumaguete_ec.sv)
+USED_LANES      = $(or $(LANES),$(RTL_LANES))
 
 DESIGN         = dumaguete_ec
 RESULTS        = $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
@@ -72,7 +74,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
 	$(call clear_stamps,floorplan global-place place cts route final)
 	$(OPENROAD_PYTHON) $(SCRIPTS)/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(RESULTS)/floorplan \
-	    --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --site asap7sc7p5t
+	    --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --site asap7sc7p5t --lanes $(USED_LANES)
 	$(ORFS) do-floorplan
 	touch $@
 
@@ -119,7 +121,7 @@ PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
 check-floorplan: global-place
 	$(OPENROAD_PYTHON) $(SCRIPTS)/check_floorplan.py --config flow/config.mk \
-	    --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB)
+	    --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) --lanes $(USED_LANES)
 
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/$(DESIGN).early

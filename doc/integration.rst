@@ -8,7 +8,10 @@ Dumaguete-EC Integration Notes
 ``dumaguete_ec`` is placed between the mesh-stop row to the north and the
 controller row to the south. The request and response ports face the home
 agent, the channel ports face the controllers they abut, and the AHB-Lite
-port, clocks, resets and scan ports are on the west short edge. The block is
+port, clocks, resets and scan ports are on the west short edge. At 32 lanes
+bytes j and j + 32 of each 512-bit port are pinned side by side, so the home
+agent's and the controllers' byte wiring must follow that order (Dumaguete-EC
+Specification, section 2.2). The block is
 delivered as GDS, LEF, a netlist, SDC by mode, and Liberty models for each
 corner. Its signals use M1 to M7, and M8 and M9 carry power only.
 

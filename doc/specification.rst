@@ -87,12 +87,15 @@ fault table           ``u_fault_table/u_sram``         one word per channel and 
 The outline is a 4:1 rectangle between the mesh-stop row to the north and the
 controller row to the south. The request and response ports are pinned on the
 north edge, the channel ports on the south edge, and the AHB-Lite port, clocks,
-resets and scan ports on the west short edge. Byte j of each 512-bit port is
-pinned in the j-th of 64 equal columns, so bytes 0 to 31 lie over the west
-half and bytes 32 to 63 over the east half. The command fields of each long
-edge are pinned one layer up, on M7, over the centre. At 64 lanes byte lane j
-sits in column j. At 32 lanes lane j handles byte j in the low beat and byte j + 32 in
-the high beat, so its logic serves one column in each half.
+resets and scan ports on the west short edge. Each byte of a 512-bit port is
+pinned over the lane that handles it, in one of 64 equal columns. At 64 lanes
+byte j sits in column j. At 32 lanes lane j handles byte j in the low beat and
+byte j + 32 in the high beat, and the two bytes sit side by side in columns
+2j and 2j + 1, so that every lane's logic lies under its own pins. (With byte j
+in column j at 32 lanes, the lanes gathered between their two columns near the
+centre and global routing overflowed by 112,378, against 54,500 with this
+order.) The command fields of each long edge are pinned one layer up, on M7,
+over the centre.
 
 The six 64x256 macros form one row across the middle of the core, three in
 each half, mirrored about the vertical centre line. The low halves (``u_sb_p_lo``,
@@ -901,7 +904,7 @@ before any repair. The cell count is reported before and after hold repair.
 ---------
 
 The pin counts per edge are listed below. On the long edges the bytes of the
-512-bit buses are pinned on M5 in their lane columns, 6.75 um wide, and the
+512-bit buses are pinned on M5 in their lanes' columns, 6.75 um wide, and the
 command fields on M7 at the centre.
 
 =======  ======================================  =====  ==========================================

@@ -25,7 +25,7 @@ ASPECT          = 4.0
 ASPECT_TOL      = 0.01
 MIN_BAND_UM     = 14.0
 MIN_HALO_UM     = 2.0
-LANES           = 64
+COLUMNS         = 64
 CHAINS          = 32
 SIGNAL_LAYERS   = ("M1", "M7")
 SUPPLY_LAYERS   = ("M8", "M9")
@@ -64,6 +64,7 @@ def parse_arguments():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--lanes", type=int, required=True, choices=(32, 64))
     return parser.parse_args()
 
 
@@ -202,7 +203,7 @@ def side_of(bterm, die):
     return "inside", None
 
 
-def check_pins(block):
+def check_pins(block, lanes):
     die = block.getDieArea()
     width = die.dx()
     wrong = []
@@ -222,12 +223,13 @@ def check_pins(block):
                 layers.add(pin_box.getTechLayer().getName())
         match = re.match(r"^(\w+)\[(\d+)\]$", name)
         if match and match.group(1) in LANE_BUSES:
-            lane = int(match.group(2)) // 8
+            byte = int(match.group(2)) // 8
+            column = (COLUMNS // lanes) * (byte % lanes) + byte // lanes
             x = (box.xMin() + box.xMax()) / 2
-            if abs(x - (lane + 0.5) * width / LANES) > width / LANES:
+            if abs(x - (column + 0.5) * width / COLUMNS) > width / COLUMNS:
                 far.append(name)
     report("pin sides", not wrong, "every port on its edge" if not wrong else f"{len(wrong)} off: {wrong[:5]}")
-    report("lane pins", not far, "each data byte within one lane of its lane centre"
+    report("lane pins", not far, "each data byte within one column of its lane's column"
            if not far else f"{len(far)} off: {far[:5]}")
     return layers
 
@@ -436,7 +438,7 @@ def main():
     placed = load(arguments.placed)
     check_macros(placed)
     check_keepouts(placed)
-    pin_layers = check_pins(placed)
+    pin_layers = check_pins(placed, arguments.lanes)
     check_scan(placed)
     check_layers(placed, settings, pin_layers)
     if failures:

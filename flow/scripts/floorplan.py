@@ -22,7 +22,7 @@ from openroad import Design, Tech
 
 UTILIZATION     = 0.52
 ASPECT          = 4.0       # die width over die height
-LANE_COUNT      = 64        # byte lanes along the long edges
+COLUMNS         = 64        # byte columns along the long edges
 MIN_BAND_UM     = 14.0      # rows beside a macro
 CORE_MARGIN_UM  = 2.16      # eight rows, and 45 M4 pitches, so core origin is on both grids
 MACRO_HALO_UM   = 2.0       # equals MACRO_ROWS_HALO_X and _Y in config.mk
@@ -58,7 +58,9 @@ PIN_TRACKS      = {"north": 3, "south": 3, "west": 3, "M7": 3}
 # Pin rules: each port matches exactly one rule
 # ----------------------------------------------------------------------------
 
-# Data buses: byte j of every bus of one edge sits over lane j
+# Data buses: every byte of a bus sits over the lane that handles it. At 32
+# lanes, lane j takes byte j in the low beat and byte j + 32 in the high
+# beat, so the two bytes are pinned side by side.
 LANE_BUSES = {
     "north": ["req_data", "rsp_data"],
     "south": ["ch_ret_data", "ch_dat_data", "ch_par_data"],
@@ -89,6 +91,7 @@ def parse_arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tracks", required=True, help="the platform's make_tracks.tcl")
     parser.add_argument("--site", required=True)
+    parser.add_argument("--lanes", type=int, required=True, choices=(32, 64))
     return parser.parse_args()
 
 
@@ -456,9 +459,14 @@ def legalize(groups, low, high):
     return starts
 
 
-def plan_long_edge(data, claims, edge, die):
+def byte_column(byte, lanes):
+    beats = COLUMNS // lanes
+    return beats * (byte % lanes) + byte // lanes
+
+
+def plan_long_edge(data, claims, edge, die, lanes):
     width = die[2] - die[0]
-    lane = width / LANE_COUNT
+    lane = width / COLUMNS
     track = data.tracks[EDGE_LAYER[edge]][1]
     step = PIN_TRACKS[edge]
     groups = []
@@ -468,9 +476,10 @@ def plan_long_edge(data, claims, edge, die):
     bus_names = {bus: claims.take(bus, f"{edge} lanes") for bus in buses}
     share = lane / len(buses)
     inner = max(step, int(share / 8 / track))
-    for j in range(LANE_COUNT):
+    for j in range(COLUMNS):
+        column = byte_column(j, lanes)
         for k, bus in enumerate(buses):
-            centre = die[0] + j * lane + (k + 0.5) * share
+            centre = die[0] + column * lane + (k + 0.5) * share
             groups.append((bus_names[bus][8 * j:8 * j + 8], inner, centre))
 
     span = (die[0] + track * step, die[2] - track * step)
@@ -601,8 +610,8 @@ def main():
     ports = port_bits(data)
     claims = Claims(ports)
     pins = []
-    pins += plan_long_edge(data, claims, "north", die)
-    pins += plan_long_edge(data, claims, "south", die)
+    pins += plan_long_edge(data, claims, "north", die, arguments.lanes)
+    pins += plan_long_edge(data, claims, "south", die, arguments.lanes)
     pins += plan_west(data, claims, die, core, placements[-1])
     claims.check_complete()
 
