@@ -107,12 +107,12 @@ R20   serious   An asynchronously asserted          Synchronous resets assert an
                 write but not its enable,           added edges.
                 corrupting another word of the
                 unreset macro.
-R21   serious   At 32 lanes every lane reads the    Open. The macro row must be     global route of run R10
-                low macros of the west half and     laid out again for 32 lanes,
-                the high macros of the east half.   each buffer's low and high
-                Their read data crosses the         macro around its lanes, with
-                back-to-back Q and old-data pairs,  bytes j and j + 32 pinned side
-                over which only M6 runs east to     by side.
+R21   serious   At 32 lanes every lane reads the    Bytes j and j + 32 are pinned   global route of runs R10
+                low macros of the west half and     side by side, so each lane      and R11
+                the high macros of the east half.   lies under its pins (overflow
+                Their read data crosses the         54,500 at placement). What is
+                back-to-back Q and old-data pairs,  left, over the Q and old-data
+                over which only M6 runs east to     pairs, is open.
                 west, and global routing overflows
                 by 112,378 on M2, M4 and M6.
 ====  ========  ==================================  ==============================  ============================
