@@ -22,17 +22,17 @@ names the commit and the run that gave it.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -32.6 ps (3.9%), TNS -2.07 ns, 144 endpoints | 96b083d, runs/r08_place_32.rst |
+| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -22.2 ps (2.7%), TNS -0.25 ns, 36 endpoints | 9f3c1eb, runs/r11_pin_order.rst |
 | core clock at SS after the clock tree | 833 ps | WNS -42.7 ps, TNS -1.43 ns (slow corner alone, placement parasitics); fast corner +57.6 ps | 5447c3b, runs/r09_clock_tree.rst |
 | hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | -91.5 ps (slow), -91.2 ps (fast), mostly scan shift paths; 18,765 hold buffers | 5447c3b, R09 |
 | clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 416 to 575 ps, skew 158.8 ps (missed, `signoff/pending`) | 5447c3b, R09, `layout_checks.py` |
 | clock-pin slew | 60 ps at typical (sign-off clocks check) | 209.9 ps at the slow corner at the fault-table SRAM, 320 pins over 60 ps (not yet judged at typical) | 5447c3b, R09 |
-| global routing | no overflow | 112,378 at placement, 156,764 after the clock tree, on M2, M4 and M6 (design review R21) | 88d22fd, runs/r10_global_route.rst |
+| global routing | no overflow | 54,500 at placement with bytes j and j + 32 side by side (112,378 before), on M2, M4 and M6, over the Q and old-data macro pairs (design review R21) | 9f3c1eb, runs/r11_pin_order.rst; R10 |
 | cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed, 109,445 after the clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 96b083d, `signoff --only bench` |
 | rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 3 to 30 (outside the bench list) | 96b083d, `signoff --only bench` |
-| utilization | 52% at the start, 4:1 outline | 52.01% at floorplan, die 432.918 x 108.270 um (3.999:1); 58.05% after the clock tree | 96b083d, R08; R09 |
+| utilization | 52% at the start, 4:1 outline | 52.01% at floorplan, die 432.918 x 108.270 um (3.999:1); 58.05% after the clock tree | 9f3c1eb, R11; R09 |
 | SLVT share | at most 32% of cells | 0.97% after the clock-tree repair | 5447c3b, R09, `layout_checks.py` |
 | scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree database | 5447c3b, R09, `tests/run_scan_shift.sh` |
 | line and branch coverage | 90% | 100% of 1,156 lines, 100% of 446 branches | 6ff5692, `signoff --only coverage` |
@@ -74,9 +74,10 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 ## Open items
 
 - Floorplan at 32 lanes (design review R21): each lane reads the low macros in the west half and the high macros
-  in the east half, and global routing overflows on the east-west layers over the back-to-back Q and old-data
-  buffers (run R10). The macro row and the byte pin order are to be laid out again for 32 lanes; detailed
-  routing, fill, the GDS, the hand-off views, `make signoff` and the whole sign-off run in both modes wait for it.
+  in the east half. Pinning bytes j and j + 32 side by side halved the global-routing overflow at placement
+  (run R11); what is left lies over the back-to-back Q and old-data buffers, where only M6 runs east to west.
+  Detailed routing, fill, the GDS, the hand-off views, `make signoff` and the whole sign-off run in both modes
+  wait for a routable floorplan.
 - Clock tree (run R09): skew 158.8 ps and insertion 575 ps against the targets of 60 ps and 400 ps, 18,765 hold
   buffers on the scan shift paths, and clock-pin slews up to 210 ps at the slow corner.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
