@@ -58,4 +58,9 @@ Open
 
 A single congestion iteration overstates what the router's full run leaves.
 The clock tree and global routing of the flow on this placement decide
-whether the macro row must also change (design review R21).
+whether the macro row must also change (design review R21). The candidate
+change keeps the row but turns each 64x256 macro by 90 degrees, so that its
+pin edge faces a band. The row then takes 33.25 um of the height instead of
+46.8 um, the bands grow by about 7 um each, and the read data leaves the
+macros north or south on the vertical layers, which carry a quarter of the
+demand, instead of crossing the neighbouring macro on M6.
