@@ -23,17 +23,17 @@ names the commit and the run that gave it.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -22.2 ps (2.7%), TNS -0.25 ns, 36 endpoints | 9f3c1eb, runs/r11_pin_order.rst |
-| core clock at SS after the clock tree | 833 ps | WNS -42.7 ps, TNS -1.43 ns (slow corner alone, placement parasitics); fast corner +57.6 ps | 5447c3b, runs/r09_clock_tree.rst |
-| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | -91.5 ps (slow), -91.2 ps (fast), mostly scan shift paths; 18,765 hold buffers | 5447c3b, R09 |
-| clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 416 to 575 ps, skew 158.8 ps (missed, `signoff/pending`) | 5447c3b, R09, `layout_checks.py` |
-| clock-pin slew | 60 ps at typical (sign-off clocks check) | 209.9 ps at the slow corner at the fault-table SRAM, 320 pins over 60 ps (not yet judged at typical) | 5447c3b, R09 |
-| global routing | no overflow | 54,500 at placement with bytes j and j + 32 side by side (112,378 before), on M2, M4 and M6, over the Q and old-data macro pairs (design review R21) | 9f3c1eb, runs/r11_pin_order.rst; R10 |
-| cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed, 109,445 after the clock tree and repair) | 96b083d, R08; R09 |
+| core clock at SS after the clock tree | 833 ps | WNS -4.5 ps, TNS -8.5 ps (flow session, placement parasitics) | 9f3c1eb, runs/r12_clock_tree_route.rst |
+| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | not repaired to the margin (RSZ-0064) with 4,110 hold buffers, 11,723 endpoints before repair, mostly scan shift paths; on the R08 layout -91.5 ps with 18,765 buffers | 9f3c1eb, R12; R09 |
+| clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 514 to 627 ps, skew 113.2 ps (missed, `signoff/pending`) | 9f3c1eb, R12, `layout_checks.py` |
+| clock-pin slew | 60 ps at typical (sign-off clocks check) | 142.1 ps worst at the slow corner (not yet judged at typical) | 9f3c1eb, R12 |
+| global routing | no overflow | 54,500 at placement and 66,867 after the clock tree with bytes j and j + 32 side by side (112,378 and 156,764 before), on M2, M4 and M6 over the Q and old-data macro pairs; the flow's router does not converge (design review R21) | 9f3c1eb, runs/r11_pin_order.rst, R12; R10 |
+| cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed with the R08 layout, 109,445 after its clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 96b083d, `signoff --only bench` |
 | rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 3 to 30 (outside the bench list) | 96b083d, `signoff --only bench` |
 | utilization | 52% at the start, 4:1 outline | 52.01% at floorplan, die 432.918 x 108.270 um (3.999:1); 58.05% after the clock tree | 9f3c1eb, R11; R09 |
-| SLVT share | at most 32% of cells | 0.97% after the clock-tree repair | 5447c3b, R09, `layout_checks.py` |
+| SLVT share | at most 32% of cells | 0.65% after the clock-tree repair | 9f3c1eb, R12, `layout_checks.py` |
 | scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree database | 5447c3b, R09, `tests/run_scan_shift.sh` |
 | line and branch coverage | 90% | 100% of 1,156 lines, 100% of 446 branches | 6ff5692, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 96b083d, `signoff --only mutants` |
@@ -78,8 +78,8 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   (run R11); what is left lies over the back-to-back Q and old-data buffers, where only M6 runs east to west.
   Detailed routing, fill, the GDS, the hand-off views, `make signoff` and the whole sign-off run in both modes
   wait for a routable floorplan.
-- Clock tree (run R09): skew 158.8 ps and insertion 575 ps against the targets of 60 ps and 400 ps, 18,765 hold
-  buffers on the scan shift paths, and clock-pin slews up to 210 ps at the slow corner.
+- Clock tree (runs R09 and R12): skew 113.2 ps and insertion 627 ps against the targets of 60 ps and 400 ps, hold
+  on the scan shift paths not repaired to the margin, and clock-pin slews up to 142 ps at the slow corner.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
   synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R09.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
