@@ -49,6 +49,15 @@ stage  = "layout"
 reason = "flops are swapped to SDFH after the floorplan and stitched into 32 chains after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the register slave takes every transfer alike, whatever its burst and protection, and HTRANS bit 1 alone tells a transfer from an idle or busy cycle"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
