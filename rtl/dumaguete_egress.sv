@@ -84,16 +84,26 @@ module dumaguete_egress
       .q       (other_data[e])
     );
 
+    // Entry fields are declared here, so that they keep one name in every
+    // netlist
+    logic [7:0] rebuild_entry_tag;
+    logic [7:0] other_entry_tag;
+    logic [1:0] other_entry_status;
+
     always_ff @(posedge clk) begin
       if (rebuild_load) begin
-        rebuild_tag[e] <= result_tag;
+        rebuild_entry_tag <= result_tag;
       end
 
       if (other_load) begin
-        other_tag[e]    <= result_tag;
-        other_status[e] <= result_status;
+        other_entry_tag    <= result_tag;
+        other_entry_status <= result_status;
       end
     end
+
+    assign rebuild_tag[e]  = rebuild_entry_tag;
+    assign other_tag[e]    = other_entry_tag;
+    assign other_status[e] = other_entry_status;
   end
 
   // ==========================================================================

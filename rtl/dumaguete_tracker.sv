@@ -267,18 +267,23 @@ module dumaguete_tracker
     assign slot_retire_parity[k] = fields[0];
     assign slot_write[k]         = (slot_op[k] == OP_WRITE);
 
-    // Contribution counts
+    // Contribution counts. The count register is declared here, not as an
+    // element of slot_remaining, so that it keeps one name in every netlist.
+    logic [3:0] remaining;
+
     always_ff @(posedge clk) begin
       if (allocate_bit[k]) begin
-        slot_remaining[k] <= head_remaining;
-        slot_seeded[k]    <= head_accumulates;
-        slot_last[k]      <= (head_remaining == 4'd1);
+        remaining      <= head_remaining;
+        slot_seeded[k] <= head_accumulates;
+        slot_last[k]   <= (head_remaining == 4'd1);
       end else if (contribute_bit[k]) begin
-        slot_remaining[k] <= slot_remaining[k] - 4'd1;
-        slot_seeded[k]    <= 1'b1;
-        slot_last[k]      <= (slot_remaining[k] == 4'd2);
+        remaining      <= remaining - 4'd1;
+        slot_seeded[k] <= 1'b1;
+        slot_last[k]   <= (remaining == 4'd2);
       end
     end
+
+    assign slot_remaining[k] = remaining;
   end
 
   // ==========================================================================
@@ -768,25 +773,28 @@ module dumaguete_tracker
   // the decision only selects one. An admission reserves its reads and later
   // writes, a WRITE line its own write.
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : gen_credit_count
+    logic [3:0] count;
     logic [3:0] count_kept;
     logic [3:0] count_admitted;
     logic [3:0] count_continued;
 
-    assign count_kept      = credit_count[ch] + {3'd0, credit_pulse[ch]};
+    assign count_kept      = count + {3'd0, credit_pulse[ch]};
     assign count_admitted  = count_kept - {3'd0, head_need_one[ch]} - {3'd0, head_need_two[ch]};
     assign count_continued = count_kept - {3'd0, line_need[ch]};
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
-        credit_count[ch] <= '0;
+        count <= '0;
       end else if (take_admission) begin
-        credit_count[ch] <= count_admitted;
+        count <= count_admitted;
       end else if (take_continuation) begin
-        credit_count[ch] <= count_continued;
+        count <= count_continued;
       end else begin
-        credit_count[ch] <= count_kept;
+        count <= count_kept;
       end
     end
+
+    assign credit_count[ch] = count;
   end
 
   logic       s4_finish;
