@@ -156,6 +156,7 @@ module dumaguete_ec
 
   logic        fw_valid;
   logic [1:0]  fw_kind;
+  logic        fw_map_busy;
   logic [7:0]  fw_index;
   logic [31:0] fw_wdata;
   logic        fw_done;
@@ -189,6 +190,7 @@ module dumaguete_ec
     .xack_error       (xack_error),
     .fw_valid         (fw_valid),
     .fw_kind          (fw_kind),
+    .fw_map_busy      (fw_map_busy),
     .fw_index         (fw_index),
     .fw_wdata         (fw_wdata),
     .fw_done          (fw_done),
@@ -232,7 +234,7 @@ module dumaguete_ec
 
   // Admissions wait while firmware writes or clears the map, so that a request
   // admitted after the map changes is decoded with the new bits
-  assign map_busy = fw_valid & (fw_kind != FIRMWARE_READ);
+  assign map_busy = fw_map_busy;
 
   // ==========================================================================
   // Configuration

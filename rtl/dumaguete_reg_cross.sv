@@ -3,7 +3,9 @@
 // Core side of the register crossing
 // ============================================================================
 
-module dumaguete_reg_cross (
+module dumaguete_reg_cross
+  import dumaguete_pkg::*;
+(
   input  logic        core_clk,
   input  logic        core_srst_n,
   input  logic        fabric_rst_pin_n,
@@ -26,6 +28,7 @@ module dumaguete_reg_cross (
 
   output logic        fw_valid,
   output logic [1:0]  fw_kind,
+  output logic        fw_map_busy,
   output logic [7:0]  fw_index,
   output logic [31:0] fw_wdata,
   input  logic        fw_done,
@@ -129,15 +132,32 @@ module dumaguete_reg_cross (
   end
 
   // Firmware request fields
+  logic [1:0] next_kind;
+
+  assign next_kind = (xreq_kind == KIND_FT_CLEAR) ? FW_CLEAR : xreq_kind;
+
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       fw_kind  <= '0;
       fw_index <= '0;
       fw_wdata <= '0;
     end else if (accept & !accept_coef) begin
-      fw_kind  <= (xreq_kind == KIND_FT_CLEAR) ? FW_CLEAR : xreq_kind;
+      fw_kind  <= next_kind;
       fw_index <= xreq_index;
       fw_wdata <= xreq_wdata;
+    end
+  end
+
+  // A write or clear of the fault map in progress, that is fw_valid with a
+  // kind other than a read. It is a register of its own because admission
+  // reads it across the die, and it is set and cleared with fw_valid.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      fw_map_busy <= 1'b0;
+    end else if (accept & !accept_coef) begin
+      fw_map_busy <= (next_kind != FIRMWARE_READ);
+    end else if (fw_done) begin
+      fw_map_busy <= 1'b0;
     end
   end
 
