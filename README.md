@@ -38,7 +38,7 @@ names the commit and the run that gave it.
 | line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 30b7f33, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 30b7f33, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
-| size, structure, crossings, equivalence, gate-level simulation | sign-off checks | pass on the synthesized and clock-tree netlists | 9f3c1eb with the `[[allow]]` of 17fec32, runs/r13_logic_checks.rst |
+| size, structure, crossings, equivalence, gate-level simulation | sign-off checks | pass on the synthesized and clock-tree netlists | 9f3c1eb with the `[[allow]]` of 96d27bb, runs/r13_logic_checks.rst |
 | netlist against RTL | sign-off check | fails: 4 outputs and 58 registers of equal names not paired (`signoff/pending`) | 30b7f33, R13 |
 | IR drop, DRC, LVS, power, timing with parasitics | sign-off limits | not run: no routed database | |
 
