@@ -35,8 +35,8 @@ names the commit and the run that gave it.
 | utilization | 52% at the start, 4:1 outline | 52.01% at floorplan, die 432.918 x 108.270 um (3.999:1); 58.05% after the clock tree | 9f3c1eb, R11; R09 |
 | SLVT share | at most 32% of cells | 0.65% after the clock-tree repair | 9f3c1eb, R12, `layout_checks.py` |
 | scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree database | 5447c3b, R09, `tests/run_scan_shift.sh` |
-| line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 30b7f33, `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 30b7f33, `signoff --only mutants` |
+| line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 8092f71, `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 8092f71, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
 | size, structure, crossings, equivalence, gate-level simulation | sign-off checks | pass on the synthesized and clock-tree netlists | 9f3c1eb with the `[[allow]]` of 96d27bb, runs/r13_logic_checks.rst |
 | netlist against RTL | sign-off check | fails: 4 outputs and 58 registers of equal names not paired (`signoff/pending`) | 30b7f33, R13 |
