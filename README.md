@@ -22,7 +22,7 @@ names the commit and the run that gave it.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -22.2 ps (2.7%), TNS -0.25 ns, 36 endpoints | 9f3c1eb, runs/r11_pin_order.rst |
+| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -22.2 ps (2.7%), TNS -0.25 ns, 36 endpoints; the latest RTL placed at -143.4 ps on three outlying endpoints, TNS -0.69 ns, 47 endpoints | 9f3c1eb, runs/r11_pin_order.rst; 8092f71, runs/r14_place_32.rst |
 | core clock at SS after the clock tree | 833 ps | WNS -4.5 ps, TNS -8.5 ps (flow session, placement parasitics) | 9f3c1eb, runs/r12_clock_tree_route.rst |
 | hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | not repaired to the margin (RSZ-0064) with 4,110 hold buffers, 11,723 endpoints before repair, mostly scan shift paths; on the R08 layout -91.5 ps with 18,765 buffers | 9f3c1eb, R12; R09 |
 | clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 514 to 627 ps, skew 113.2 ps (missed, `signoff/pending`) | 9f3c1eb, R12, `layout_checks.py` |
@@ -32,7 +32,7 @@ names the commit and the run that gave it.
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 96b083d, `signoff --only bench` |
 | rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 3 to 30 (outside the bench list) | 96b083d, `signoff --only bench` |
-| utilization | 52% at the start, 4:1 outline | 52.01% at floorplan, die 432.918 x 108.270 um (3.999:1); 58.05% after the clock tree | 9f3c1eb, R11; R09 |
+| utilization | 52% at the start, 4:1 outline | 52.00% at floorplan, die 434.106 x 108.270 um (4.009:1) from 84,130 cells; 57.65% after the clock tree | 8092f71, R14; 9f3c1eb, R12 |
 | SLVT share | at most 32% of cells | 0.65% after the clock-tree repair | 9f3c1eb, R12, `layout_checks.py` |
 | scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree database | 5447c3b, R09, `tests/run_scan_shift.sh` |
 | line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 8092f71, `signoff --only coverage` |
