@@ -884,7 +884,11 @@ die                                       431.838 x 108.000 um
 
 The core height is rounded to whole rows of 0.27 um (384 rows) and the width
 to the site grid, which gives 52.00% utilization. The outline is fixed at RTL
-freeze from the frozen netlist.
+freeze from the frozen netlist. The figures above are those of the netlist
+of run R04. The netlist of commit 8092f71 (84,130 cells, 19,251 flip-flops,
+scan factor 1.1156) gives a die of 434.106 x 108.270 um by the same rule.
+RTL freeze is not declared yet, because the floorplan at 32 lanes (design
+review R21) may still change the RTL.
 
 The macro row takes 46.8 um of the 103.68 um core height. The south band is
 28.08 um tall (104 rows) and the north band 28.80 um (106 whole rows). Less
