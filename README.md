@@ -30,11 +30,11 @@ names the commit and the run that gave it.
 | global routing | no overflow | 54,500 at placement and 66,867 after the clock tree with bytes j and j + 32 side by side (112,378 and 156,764 before), on M2, M4 and M6 over the Q and old-data macro pairs; the flow's router does not converge (design review R21) | 9f3c1eb, runs/r11_pin_order.rst, R12; R10 |
 | cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed with the R08 layout, 109,445 after its clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
-| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 96b083d, `signoff --only bench` |
-| rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 3 to 30 (outside the bench list) | 96b083d, `signoff --only bench` |
+| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 8092f71, `signoff --only bench` |
+| rebuild latency | at most 9 cycles | 8 worst over the bench's runs (8092f71), 9 worst over random seeds 3 to 30 outside the bench list (699d5f3) | 8092f71, `signoff --only bench` |
 | utilization | 52% at the start, 4:1 outline | 52.00% at floorplan, die 434.106 x 108.270 um (4.009:1) from 84,130 cells; 57.65% after the clock tree | 8092f71, R14; 9f3c1eb, R12 |
 | SLVT share | at most 32% of cells | 0.65% after the clock-tree repair | 9f3c1eb, R12, `layout_checks.py` |
-| scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree database | 5447c3b, R09, `tests/run_scan_shift.sh` |
+| scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree databases of R09 and R12 | 5447c3b, R09; 9f3c1eb, R12; `tests/run_scan_shift.sh` |
 | line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 8092f71, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 8092f71, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
@@ -83,14 +83,15 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 - Clock tree (runs R09 and R12): skew 113.2 ps and insertion 627 ps against the targets of 60 ps and 400 ps, hold
   on the scan shift paths not repaired to the margin, and clock-pin slews up to 142 ps at the slow corner.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
-  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R09.
+  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R12, and
+  the netlist-to-RTL check of run R13.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
 - At 32 lanes one case found by reading the RTL, and not yet simulated, takes ten cycles: an UPDATE seed's second
   beat stalls behind a completing UPDATE's old-data read whatever the beat, and a rebuild line waits behind it
   (specification section 9.3).
-- RTL freeze has not been declared, since the floorplan of R21 may call for RTL changes (the byte-to-lane order);
-  the outline will be fixed from the frozen netlist.
+- RTL freeze has not been declared, since the floorplan of R21 may call for RTL changes; the outline will be fixed
+  from the frozen netlist.
 - One mutant survivor (a copy of the rebuild-coming flag in one 64-bit group of the response register) changes
   `rsp_data` only while `rsp_valid` is low; the bench does not check data without valid.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
