@@ -9,7 +9,10 @@ The plan was reviewed before design work by working concrete cases through it:
 normal operation, limits and errors, resets and mode changes, and the
 budgets. Rows R1 to R14 come from the first review and rows R15 to R20 from a
 second review of the fixed plan. Row R21 was found by the global routing of
-run R10. Its fix changes the floorplan, which then gets the same review.
+run R10. Its fix changes the floorplan. The changed floorplan was checked by
+counting the read and write wires that cross each macro (about 1,400 over
+the Q and old-data buffers before, about 900 at most after) and by
+the global routing of run R15.
 Each row below gives the failing case, its
 severity, the fix in the design as built, and the test or run that covers it.
 Bench runs are named by their ``test`` plusarg.
@@ -107,12 +110,19 @@ R20   serious   An asynchronously asserted          Synchronous resets assert an
                 write but not its enable,           added edges.
                 corrupting another word of the
                 unreset macro.
-R21   serious   At 32 lanes every lane reads the    Bytes j and j + 32 are pinned   global route of runs R10
-                low macros of the west half and     side by side, so each lane      and R11
+R21   serious   At 32 lanes every lane reads the    Bytes j and j + 32 are pinned   global route of runs R10,
+                low macros of the west half and     side by side, so each lane      R11 and R15
                 the high macros of the east half.   lies under its pins (overflow
-                Their read data crosses the         54,500 at placement). What is
-                back-to-back Q and old-data pairs,  left, over the Q and old-data
-                over which only M6 runs east to     pairs, is open.
-                west, and global routing overflows
-                by 112,378 on M2, M4 and M6.
+                Their read data crosses the         54,500). The two halves of
+                back-to-back Q and old-data pairs,  each buffer face each other
+                over which only M6 runs east to     across a channel of their own,
+                west, and global routing overflows  so one read bus and one write
+                by 112,378 on M2, M4 and M6.        bus serve both (overflow
+                                                    1,551 at global placement).
+                                                    Macros turned by 90 degrees
+                                                    were rejected: their M4 pins
+                                                    would stand 48 nm apart across
+                                                    M4's direction, and the 46 nm
+                                                    M4 enclosure of VIA45 leaves
+                                                    no legal access.
 ====  ========  ==================================  ==============================  ============================

@@ -97,19 +97,28 @@ centre and global routing overflowed by 112,378, against 54,500 with this
 order.) The command fields of each long edge are pinned one layer up, on M7,
 over the centre.
 
-The six 64x256 macros form one row across the middle of the core, three in
-each half, mirrored about the vertical centre line. The low halves (``u_sb_p_lo``,
-``u_sb_q_lo``, ``u_odb_lo``) are in the west half and the high halves in the
-east half. The macro pins lie on one 46.8 um edge on M4. In each half the P and
-Q stripe buffers face each other across an accumulator channel (in the west
-half P is placed MY and Q R0), and the old-data buffer faces the tracker. The
-tracker sits at the centre, where the command fields of the north and south
-ports are pinned. The AHB-Lite block, the clock entry and the fault-table macro
-sit against the west edge.
+The six 64x256 macros form one row across the middle of the core, mirrored
+about the vertical centre line. Their signal pins lie on one 46.8 um edge on
+M4. At 32 lanes every lane handles the low half of a line in one beat and the
+high half in the next, so the two macros of one buffer share their write data
+and one read select. The two halves of each buffer therefore face each other
+across a pair channel of 24 um, which holds the select (the low half placed
+MY, the high half R0): the P stripe buffers in the west, the old-data buffers
+at the centre and the Q stripe buffers in the east. One 256-bit read bus and
+one write bus leave each channel into both bands and run along them to every
+lane. The pair centres divide the core into sixths, and the outer pairs move
+inward as far as the 14 um of rows east of the fault table need. At 64 lanes
+the low half of a line belongs to the west lanes and the high half to the east
+lanes, and the row holds the low macros in the west half and the high macros
+in the east half instead (P and Q facing across an accumulator channel, the
+old-data buffer facing the tracker). The tracker sits in the bands at the
+centre, where the command fields of the north and south ports are pinned. The
+AHB-Lite block, the clock entry and the fault-table macro sit against the west
+edge.
 
 The north band holds the request and response port registers. The south band
 holds the return queue and the command port registers. The multiply array
-spreads over both bands beside the accumulator channels. Macros keep halos for
+spreads over both bands under its lanes' pins. Macros keep halos for
 pin escape, the channels between macros get soft blockages, and each row
 beside a macro is at least 14 um tall.
 

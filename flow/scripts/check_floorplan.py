@@ -40,6 +40,15 @@ MACRO_ROW = [
     ("*u_sb_q_hi*", "MY", "east"),
     ("*u_sb_p_hi*", "R0", "west"),
 ]
+# At 32 lanes the two halves of each buffer face each other across a channel
+MACRO_ROW_PAIRED = [
+    ("*u_sb_p_lo*", "MY", "east"),
+    ("*u_sb_p_hi*", "R0", "west"),
+    ("*u_odb_lo*",  "MY", "east"),
+    ("*u_odb_hi*",  "R0", "west"),
+    ("*u_sb_q_lo*", "MY", "east"),
+    ("*u_sb_q_hi*", "R0", "west"),
+]
 FAULT_TABLE = ("*u_fault_table*", "MY", "east")
 
 PIN_SIDES = [
@@ -128,12 +137,13 @@ def pin_face(inst):
     return "west" if centre - box.xMin() < box.xMax() - centre else "east"
 
 
-def check_macros(block):
+def check_macros(block, lanes):
+    macro_row = MACRO_ROW_PAIRED if lanes == 32 else MACRO_ROW
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     grid = block.getDataBase().getTech().getManufacturingGrid()
     row = []
-    for pattern, orient, face in MACRO_ROW + [FAULT_TABLE]:
+    for pattern, orient, face in macro_row + [FAULT_TABLE]:
         inst = find_macro(block, pattern)
         if inst is None:
             report(f"macro {pattern}", False, "not exactly one macro")
@@ -147,7 +157,7 @@ def check_macros(block):
         if (pattern, orient, face) != FAULT_TABLE:
             row.append(inst)
 
-    if len(row) == len(MACRO_ROW):
+    if len(row) == len(macro_row):
         boxes = [i.getBBox() for i in row]
         same_row = len({b.yMin() for b in boxes}) == 1
         in_order = all(a.xMax() <= b.xMin() for a, b in zip(boxes, boxes[1:]))
@@ -436,7 +446,7 @@ def main():
     floorplan = load(arguments.floorplan)
     check_utilization(floorplan)
     placed = load(arguments.placed)
-    check_macros(placed)
+    check_macros(placed, arguments.lanes)
     check_keepouts(placed)
     pin_layers = check_pins(placed, arguments.lanes)
     check_scan(placed)

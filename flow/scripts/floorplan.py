@@ -37,7 +37,9 @@ SHARE_OUTER     = 1.0
 SHARE_ACCUM     = 1.0
 SHARE_CENTRE    = 1.5
 
-# West to east: instance pattern, master, side its pins must face
+# West to east: instance pattern, master, side its pins must face. At 64
+# lanes the low half of the line belongs to the west lanes and the high half
+# to the east lanes.
 MACRO_ROW = [
     ("*u_sb_p_lo*", "fakeram7_64x256", "east"),
     ("*u_sb_q_lo*", "fakeram7_64x256", "west"),
@@ -46,6 +48,19 @@ MACRO_ROW = [
     ("*u_sb_q_hi*", "fakeram7_64x256", "east"),
     ("*u_sb_p_hi*", "fakeram7_64x256", "west"),
 ]
+
+# At 32 lanes every lane takes the low half in one beat and the high half in
+# the next, so the two halves of one buffer share a write bus and a read
+# select. Each pair faces across its own channel, where the select sits, and
+# one 256-bit bus leaves the channel for all lanes. Pair centres divide the
+# core into sixths.
+MACRO_PAIRS = [
+    ("*u_sb_p_lo*", "*u_sb_p_hi*"),
+    ("*u_odb_lo*",  "*u_odb_hi*"),
+    ("*u_sb_q_lo*", "*u_sb_q_hi*"),
+]
+PAIR_CHANNEL_UM = 24.0
+
 FAULT_TABLE = ("*u_fault_table*", "fakeram7_256x32", "east")
 
 # Pin layers and the least pitch between pins, in tracks. Command fields take
@@ -279,7 +294,25 @@ def on_track_y(data, master, target, core, row_height):
     fail(f"no row puts {master.getName()} pins on M4 tracks")
 
 
-def plan_macros(data, core, summary):
+def paired_row(core, macro_width, west_limit):
+    # x of each macro, west to east, and the channel widths. The outer pairs
+    # move inward as far as the rows beside the fault table need.
+    core_width = core[2] - core[0]
+    centre = core[0] + core_width / 2
+    rows = []
+    for index in range(len(MACRO_PAIRS)):
+        pair_centre = core[0] + core_width * (2 * index + 1) / (2 * len(MACRO_PAIRS))
+        rows.append(pair_centre - PAIR_CHANNEL_UM / 2 - macro_width)
+        rows.append(pair_centre + PAIR_CHANNEL_UM / 2)
+    shift = max(0.0, west_limit - rows[0])
+    rows[0:2] = [x + shift for x in rows[0:2]]
+    rows[-2:] = [x - shift for x in rows[-2:]]
+    gap = rows[2] - (rows[1] + macro_width)
+    channels = {"pair": PAIR_CHANNEL_UM, "between_pairs": gap, "outer": rows[0] - core[0]}
+    return rows, centre, channels
+
+
+def plan_macros(data, core, summary, lanes):
     row_height = summary["row_height"]
     site_width = summary["site_width"]
     core_width = core[2] - core[0]
@@ -297,25 +330,19 @@ def plan_macros(data, core, summary):
     if min(band_south, band_north) - MACRO_HALO_UM < MIN_BAND_UM:
         fail(f"bands of {band_south:.2f} and {band_north:.2f} um leave rows under {MIN_BAND_UM} um")
 
-    # Horizontal: mirrored about the centre; backs of Q and the old-data buffers abut across two halos
-    back_gap = 2 * MACRO_HALO_UM
-    free = core_width - len(MACRO_ROW) * macro_width - 2 * back_gap
-    unit = free / (2 * SHARE_OUTER + 2 * SHARE_ACCUM + SHARE_CENTRE)
-    outer = unit * SHARE_OUTER
-    accum = unit * SHARE_ACCUM
-    centre = core[0] + core_width / 2
-    half_offsets = [
-        centre - unit * SHARE_CENTRE / 2 - macro_width,                           # old-data buffer
-        centre - unit * SHARE_CENTRE / 2 - macro_width - back_gap - macro_width,  # Q
-        core[0] + outer,                                                          # P
-    ]
-    west_x = [half_offsets[2], half_offsets[1], half_offsets[0]]
-    east_x = [2 * centre - x - macro_width for x in reversed(west_x)]
-    xs = west_x + east_x
-    if abs((xs[1] - (xs[0] + macro_width)) - accum) > 0.01:
-        fail("accumulator channel does not match its share")
+    if lanes == 32:
+        row = [(pattern, wide.getName(), face) for pair in MACRO_PAIRS
+               for pattern, face in zip(pair, ("east", "west"))]
+        ft_width = data.um(data.master(FAULT_TABLE[1]).getWidth())
+        # One site more, since the west half snaps down to the site grid
+        west_limit = (core[0] + ft_width + MACRO_HALO_UM + ESCAPE_UM + MIN_BAND_UM + MACRO_HALO_UM
+                      + site_width)
+        xs, centre, channels = paired_row(core, macro_width, west_limit)
+    else:
+        row = MACRO_ROW
+        xs, centre, channels = mirrored_row(core, macro_width)
 
-    for (pattern, master_name, face), x in zip(MACRO_ROW, xs):
+    for (pattern, master_name, face), x in zip(row, xs):
         master = data.master(master_name)
         inst = data.find_macro(pattern, master_name)
         # West half snaps down, east half mirrors it, so both stay on the site grid
@@ -324,7 +351,7 @@ def plan_macros(data, core, summary):
             "x": x, "y": y, "width": macro_width, "height": macro_height,
             "orient": orientation(data, master, face), "face": face,
         })
-    for index in range(3):
+    for index in range(len(row) // 2):
         west = placements[index]
         east = placements[len(placements) - 1 - index]
         west["x"] = snap_down(west["x"], site_width, core[0])
@@ -344,6 +371,11 @@ def plan_macros(data, core, summary):
         "orient": orientation(data, master, face), "face": face,
     })
 
+    # Rows between the fault table's escape and the first macro's halo
+    west_rows = (placements[0]["x"] - MACRO_HALO_UM) - (core[0] + ft_width + MACRO_HALO_UM + ESCAPE_UM)
+    if west_rows < MIN_BAND_UM:
+        fail(f"{west_rows:.2f} um of rows between the fault table and the macro row")
+
     # Nothing overlaps, everything inside the core
     boxes = [(p["x"], p["y"], p["x"] + p["width"], p["y"] + p["height"]) for p in placements]
     for i, a in enumerate(boxes):
@@ -353,9 +385,31 @@ def plan_macros(data, core, summary):
             b = boxes[j]
             if a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6:
                 fail(f"{placements[i]['inst']} overlaps {placements[j]['inst']}")
-    channels = {"outer": outer, "accumulator": accum, "centre": unit * SHARE_CENTRE,
-                "band_south": band_south, "band_north": band_north}
+    channels.update({"band_south": band_south, "band_north": band_north})
     return placements, channels
+
+
+def mirrored_row(core, macro_width):
+    # Backs of Q and the old-data buffers abut across two halos
+    core_width = core[2] - core[0]
+    back_gap = 2 * MACRO_HALO_UM
+    free = core_width - len(MACRO_ROW) * macro_width - 2 * back_gap
+    unit = free / (2 * SHARE_OUTER + 2 * SHARE_ACCUM + SHARE_CENTRE)
+    outer = unit * SHARE_OUTER
+    accum = unit * SHARE_ACCUM
+    centre = core[0] + core_width / 2
+    half_offsets = [
+        centre - unit * SHARE_CENTRE / 2 - macro_width,                           # old-data buffer
+        centre - unit * SHARE_CENTRE / 2 - macro_width - back_gap - macro_width,  # Q
+        core[0] + outer,                                                          # P
+    ]
+    west_x = [half_offsets[2], half_offsets[1], half_offsets[0]]
+    east_x = [2 * centre - x - macro_width for x in reversed(west_x)]
+    xs = west_x + east_x
+    if abs((xs[1] - (xs[0] + macro_width)) - accum) > 0.01:
+        fail("accumulator channel does not match its share")
+    channels = {"outer": outer, "accumulator": accum, "centre": unit * SHARE_CENTRE}
+    return xs, centre, channels
 
 
 def plan_blockages(placements, core):
@@ -604,7 +658,7 @@ def main():
     arguments = parse_arguments()
     data = DesignData(arguments.odb, read_tracks(arguments.tracks), arguments.site)
     die, core, summary = size_outline(data)
-    placements, channels = plan_macros(data, core, summary)
+    placements, channels = plan_macros(data, core, summary, arguments.lanes)
     blockages = plan_blockages(placements, core)
 
     ports = port_bits(data)
