@@ -40,6 +40,7 @@ FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_
 PLACE_INPUTS     = $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_check.tcl)
 CTS_INPUTS       = $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
 ROUTE_INPUTS     = flow/config.mk
+ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl)
 FINAL_INPUTS     = $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
 # key(previous key, files): 16 hex digits of the content hash
@@ -50,14 +51,15 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
 CTS_KEY       := $(call key,$(PLACE_KEY),$(CTS_INPUTS))
 ROUTE_KEY     := $(call key,$(CTS_KEY),$(ROUTE_INPUTS))
-FINAL_KEY     := $(call key,$(ROUTE_KEY),$(FINAL_INPUTS))
+ECO_KEY       := $(call key,$(ROUTE_KEY),$(ECO_INPUTS))
+FINAL_KEY     := $(call key,$(ECO_KEY),$(FINAL_INPUTS))
 
-STAGES = synth floorplan global-place place cts route final
+STAGES = synth floorplan global-place place cts route eco final
 
 # Running a stage invalidates its own and every later stamp
 clear_stamps = mkdir -p $(STAMPS); rm -f $(foreach stage,$(1),$(STAMPS)/$(stage).*)
 
-.PHONY: all synth floorplan global-place place cts route final gds
+.PHONY: all synth floorplan global-place place cts route eco final gds
 all: final
 
 # ----------------------------------------------------------------------------
@@ -72,7 +74,7 @@ $(STAMPS)/synth.$(SYNTH_KEY):
 
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
-	$(call clear_stamps,floorplan global-place place cts route final)
+	$(call clear_stamps,floorplan global-place place cts route eco final)
 	$(OPENROAD_PYTHON) $(SCRIPTS)/floorplan.py --odb $(RESULTS)/1_synth.odb --out $(RESULTS)/floorplan \
 	    --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --site asap7sc7p5t --lanes $(USED_LANES)
 	$(ORFS) do-floorplan
@@ -81,30 +83,38 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
 # Global placement alone is what CI runs
 global-place: $(STAMPS)/global-place.$(PLACE_KEY)
 $(STAMPS)/global-place.$(PLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	$(call clear_stamps,global-place place cts route final)
+	$(call clear_stamps,global-place place cts route eco final)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 place: $(STAMPS)/place.$(PLACE_KEY)
 $(STAMPS)/place.$(PLACE_KEY): | $(STAMPS)/global-place.$(PLACE_KEY)
-	$(call clear_stamps,place cts route final)
+	$(call clear_stamps,place cts route eco final)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 cts: $(STAMPS)/cts.$(CTS_KEY)
 $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
-	$(call clear_stamps,cts route final)
+	$(call clear_stamps,cts route eco final)
 	$(ORFS) do-cts
 	touch $@
 
 route: $(STAMPS)/route.$(ROUTE_KEY)
 $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
-	$(call clear_stamps,route final)
+	$(call clear_stamps,route eco final)
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
+	touch $@
+
+# The last timing fixes, on the routed database
+eco: $(STAMPS)/eco.$(ECO_KEY)
+$(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	$(call clear_stamps,eco final)
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)/5_4_eco.log
 	touch $@
 
 final gds: $(STAMPS)/final.$(FINAL_KEY)
-$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	$(call clear_stamps,final)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
