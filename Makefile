@@ -157,6 +157,8 @@ test:
 # Everything from a clean checkout to the sign-off verdict. Every check runs
 # even when an earlier one fails, and the target fails if any did.
 CHECKS = build/checks
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 signoff: final handoff
 	mkdir -p $(CHECKS)
@@ -168,7 +170,7 @@ signoff: final handoff
 	$(OPENROAD_PYTHON) $(SCRIPTS)/layout_checks.py --odb $(RESULTS)/6_final.odb \
 	    --floorplan $(RESULTS)/2_floorplan.odb --spef-slow $(RESULTS)/6_final.spef \
 	    --spef-fast $(RESULTS)/6_final.spef --out $(CHECKS)/layout || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
