@@ -33,7 +33,7 @@ Throughput              one line every two cycles at 32 lanes (38.4 GB/s)
 Rebuild latency         7 cycles nominal, 9 measured worst at 32 lanes
 In-flight stripes       64 tracker slots
 Memories                six ``fakeram7_64x256``, one ``fakeram7_256x32``
-Size                    83,234 cells synthesized, die 431.8 x 108.0 um
+Size                    84,130 cells synthesized, die 434.106 x 108.270 um
 ======================  ====================================================
 
 2 Structure
@@ -867,49 +867,47 @@ gives ten.
 10.1 Area and outline
 ---------------------
 
-The outline is derived from the synthesized netlist of the frozen RTL at
-32 lanes. Yosys reports 83,234 cells, seven of them macros, and a chip area of
-21,426 um2. That area includes the macros at their Liberty area (9,448 um2),
-so the standard cells cover 11,978 um2, the same figure that the floorplan
-script sums from the cell footprints. Scan insertion replaces each
+The RTL is frozen at commit 8092f71, and the outline is derived from the
+synthesized netlist of that commit at 32 lanes. Yosys reports 84,130 cells,
+seven of them macros, and a chip area of 21,589 um2, which includes the
+macros at their Liberty area. The floorplan script sums the footprints of
+the 84,123 standard cells to 12,140.7 um2. Scan insertion replaces each
 ``DFFHQNx1`` flip-flop (1.08 x 0.27 um, 0.2916 um2) outside the reset
 synchronizers with an ``SDFHx1`` (1.35 x 0.27 um, 0.3645 um2), which is 1.25
-times its area. The netlist holds 18,971 such flip-flops, nearly all outside
-the synchronizers, and the swap raises the standard-cell area by a factor of
-1.1154. The macros are counted at their LEF footprint. The outline is computed as listed below.
+times its area. The netlist holds 19,251 such flip-flops, and the swap raises
+the standard-cell area by a factor of 1.1156. The macros are counted at their
+LEF footprint. The outline is computed as listed below.
 
 ========================================  ================
 Item                                      Area
 ========================================  ================
-standard cells, 83,227, before scan       11,977.7 um2
-scan flip-flops (factor 1.1154)           1,382.3 um2
+standard cells, 84,123, before scan       12,140.7 um2
+scan flip-flops (factor 1.1156)           1,403.5 um2
 six 64x256 macros, 33.25 x 46.80 um       9,336.6 um2
 one 256x32 macro, 8.36 x 42.00 um         351.1 um2
-total placed area                         23,047.7 um2
-core at 52% utilization                   44,325.1 um2
-core, 4:1 die less 2.16 um margins        427.518 x 103.680 um
-die                                       431.838 x 108.000 um
+total placed area                         23,231.9 um2
+core at 52% utilization                   44,676.7 um2
+core, 4:1 die less 2.16 um margins        429.786 x 103.950 um
+die                                       434.106 x 108.270 um
 ========================================  ================
 
-The core height is rounded to whole rows of 0.27 um (384 rows) and the width
-to the site grid, which gives 52.00% utilization. The outline is fixed at RTL
-freeze from the frozen netlist. The figures above are those of the netlist
-of run R04. The netlist of commit 8092f71 (84,130 cells, 19,251 flip-flops,
-scan factor 1.1156) gives a die of 434.106 x 108.270 um by the same rule.
-RTL freeze is not declared yet, because the floorplan at 32 lanes (design
-review R21) may still change the RTL.
+The core height is rounded to whole rows of 0.27 um (385 rows) and the width
+to the site grid, which gives a core of 44,676.3 um2 and 52.00% utilization.
+The die is 47,001 um2 at an aspect ratio of 4.009:1. This outline is fixed.
+Later RTL changes keep it, and each needs a reason from a report, a review or
+a failing test.
 
-The macro row takes 46.8 um of the 103.68 um core height. The south band is
-28.08 um tall (104 rows) and the north band 28.80 um (106 whole rows). Less
-the 2 um macro halo this leaves 26.1 um and 26.8 um, above the 14 um minimum.
-The six wide macros take 199.5 um of the 427.5 um core width. The rest is
-split into outer strips of 40 um, accumulator channels of 40 um and a centre
-channel of 60 um, less the 4 um between the backs of the Q and old-data
-buffers in each half.
+The macro row takes 46.8 um of the 103.95 um core height. The south band is
+28.08 um tall (104 rows) and the north band 29.07 um (107 rows). Less the
+2 um macro halo this leaves 26.1 um and 27.1 um, above the 14 um minimum. The
+six wide macros take 199.5 um of the 429.8 um core width. At 32 lanes the
+three pair channels are 24 um wide, 49.7 um lie between neighbouring pairs,
+and the outer strips are 29.4 um wide (the west one holds the fault table, its
+pin escape and 14 um of rows).
 
 Hold repair at the macro inputs adds about five buffers per input, about 8,000
-cells, on top of the synthesized count. At 32 lanes this gives about 91,200
-cells against the sign-off ceiling of 104,000 cells, which leaves about 12,800
+cells, on top of the synthesized count. At 32 lanes this gives about 92,100
+cells against the sign-off ceiling of 104,000 cells, which leaves about 11,900
 cells for timing repair. The 64-lane count of 105,448 is above the ceiling
 before any repair. The cell count is reported before and after hold repair.
 
@@ -1005,7 +1003,7 @@ nearer, so ``LANES`` = 32 is the design's width. Halving the lanes saves only
 and the 64-slot tracker rather than in the lanes. The cell counts include the
 seven macros, and Yosys's chip area includes them at their Liberty area of
 9,448 um2. The area figures are before scan insertion, hold repair and timing
-repair. The frozen RTL synthesizes to 83,234 cells (section 10.1). At 32 lanes the engine keeps
+repair. The frozen RTL synthesizes to 84,130 cells (section 10.1). At 32 lanes the engine keeps
 the rate of one line every 64/``LANES`` cycles, that is one line every two
 cycles (section 9.1).
 

@@ -14,6 +14,10 @@ The clock-tree database of run R09: the six 64x256 macros in one row across the 
 buffer of the low half in the west, mirrored in the east), the fault table at the west edge, the tracker (dark
 blue) in the north band west of the centre, command and return registers in the south band.
 
+RTL freeze is declared at commit 8092f71. Its netlist (84,130 cells) fixes the outline at 52% utilization and 4:1:
+a die of 434.106 x 108.270 um (47,001 um2), derived in section 10.1 of the specification. Later RTL changes
+need a reason from a report, a review or a failing test.
+
 ## Targets and measured results
 
 The design is not signed off. It has been placed, given a clock tree and globally routed; global routing overflows
@@ -90,8 +94,6 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 - At 32 lanes one case found by reading the RTL, and not yet simulated, takes ten cycles: an UPDATE seed's second
   beat stalls behind a completing UPDATE's old-data read whatever the beat, and a rebuild line waits behind it
   (specification section 9.3).
-- RTL freeze has not been declared, since the floorplan of R21 may call for RTL changes; the outline will be fixed
-  from the frozen netlist.
 - One mutant survivor (a copy of the rebuild-coming flag in one 64-bit group of the response register) changes
   `rsp_data` only while `rsp_valid` is low; the bench does not check data without valid.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
