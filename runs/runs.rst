@@ -23,11 +23,12 @@ R10    88d22fd    32      global route  \-         \-          \-      156,764  
 R11    9f3c1eb    32      placement     -22.2      -0.25       \-      54,500    \-    14,027 (placed)
 R12    9f3c1eb    32      global route  -4.5       -0.01       \-      66,867    \-    15,995 (clock tree)
 R13    30b7f33    32      logic checks  \-         \-          \-      \-        \-    \-
-R14    8092f71    32      placement     -143.4     -0.69       \-      \-        \-    14,137 (placed)
+R14    8092f71    32      placement     -143.4     -0.69       \-      57,055    \-    14,137 (placed)
+R15    b7df978    32      placement     0.0        0.0         \-      1,634     \-    13,948 (placed)
 =====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
