@@ -199,7 +199,10 @@ module dumaguete_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data groups copy this state and rsp_valid with the same next state.
+  // The keep attribute stops synthesis from merging the originals into the
+  // first group's copies.
+  (* keep *) always_ff @(posedge clk) begin
     if (!srst_n) begin
       rebuild_valid <= '0;
       other_valid   <= '0;
@@ -249,7 +252,7 @@ module dumaguete_egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!srst_n) begin
       rsp_valid <= 1'b0;
     end else begin
