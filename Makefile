@@ -38,10 +38,10 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/config.mk $(sort $(wildcard
 FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_place.tcl macro_check.tcl \
                    scan_swap.tcl pdn.tcl pdn_check.tcl)
 PLACE_INPUTS     = $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_check.tcl)
-CTS_INPUTS       = $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
-ROUTE_INPUTS     = flow/config.mk
+CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
+ROUTE_INPUTS     = flow/route.mk
 ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl)
-FINAL_INPUTS     = $(addprefix $(SCRIPTS)/,final_pre.tcl)
+FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
 # key(previous key, files): 16 hex digits of the content hash
 key = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)

@@ -115,35 +115,11 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Later stages
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so repair runs in POST_CTS_TCL
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# Smaller leaf clusters of BUFx12f: the stock clusters of 20 sinks over 50 um
-# with BUFx24 spread the flops' arrivals over 155 ps, against 126 ps here
-export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 10
-export CTS_CLUSTER_DIAMETER = 20
-export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/cts_pre.tcl
-export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_post.tcl
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# M1 holds the cell pins and the rails; M8 and M9 are the grid's
-export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER = M7
-
-# ----------------------------------------------------------------------------
-# Final report and GDS
-# ----------------------------------------------------------------------------
-
-# The kit ships the fakeram macros with LEF and Liberty but no layout, so the
-# GDS holds them as empty cells of their names
-export GDS_ALLOW_EMPTY  = fakeram7_.*
-
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
+# Each stage's settings sit in a file of their own, so that a change to one
+# redoes only that stage and the ones after it
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk

@@ -78,9 +78,14 @@ def parse_arguments():
 
 
 def read_settings(path):
+    # The stage files that config.mk includes lie beside it, in FLOW_DIR
     settings = {}
     with open(path) as source:
         for line in source:
+            included = re.match(r"^\s*include\s+\$\(FLOW_DIR\)/(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
