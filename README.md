@@ -26,12 +26,12 @@ names the commit and the run that gave it.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS -22.2 ps (2.7%), TNS -0.25 ns, 36 endpoints; the latest RTL placed at -143.4 ps on three outlying endpoints, TNS -0.69 ns, 47 endpoints | 9f3c1eb, runs/r11_pin_order.rst; 8092f71, runs/r14_place_32.rst |
+| core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS 0.0 ps, TNS 0 with the macro pairs (R14's layout: -143.4 ps) | b7df978, runs/r15_pair_floorplan.rst |
 | core clock at SS after the clock tree | 833 ps | WNS -4.5 ps, TNS -8.5 ps (flow session, placement parasitics) | 9f3c1eb, runs/r12_clock_tree_route.rst |
 | hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | not repaired to the margin (RSZ-0064) with 4,110 hold buffers, 11,723 endpoints before repair, mostly scan shift paths; on the R08 layout -91.5 ps with 18,765 buffers | 9f3c1eb, R12; R09 |
 | clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 514 to 627 ps, skew 113.2 ps (missed, `signoff/pending`) | 9f3c1eb, R12, `layout_checks.py` |
 | clock-pin slew | 60 ps at typical (sign-off clocks check) | 142.1 ps worst at the slow corner (not yet judged at typical) | 9f3c1eb, R12 |
-| global routing | no overflow | 54,500 at placement and 66,867 after the clock tree with bytes j and j + 32 side by side (112,378 and 156,764 before), on M2, M4 and M6 over the Q and old-data macro pairs; the flow's router does not converge (design review R21) | 9f3c1eb, runs/r11_pin_order.rst, R12; R10 |
+| global routing | no overflow | 1,634 at placement (one congestion iteration) with each buffer's two halves facing each other, against 57,055 with the low halves west and the high halves east (design review R21) | b7df978, runs/r15_pair_floorplan.rst |
 | cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed with the R08 layout, 109,445 after its clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 8092f71, `signoff --only bench` |
@@ -43,7 +43,7 @@ names the commit and the run that gave it.
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 8092f71, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
 | size, structure, crossings, equivalence, gate-level simulation | sign-off checks | pass on the synthesized and clock-tree netlists | 9f3c1eb with the `[[allow]]` of 96d27bb, runs/r13_logic_checks.rst |
-| netlist against RTL | sign-off check | fails: 4 outputs and 58 registers of equal names not paired (`signoff/pending`) | 30b7f33, R13 |
+| netlist against RTL | sign-off check | passes on the synthesized netlist (7 of 7) once the egress originals keep their own flops; it failed before with 58 registers unpaired | 0f87582, runs/r16_rtl_check.rst; 30b7f33, R13 |
 | IR drop, DRC, LVS, power, timing with parasitics | sign-off limits | not run: no routed database | |
 
 ## Tools
@@ -79,16 +79,10 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 
 ## Open items
 
-- Floorplan at 32 lanes (design review R21): each lane reads the low macros in the west half and the high macros
-  in the east half. Pinning bytes j and j + 32 side by side halved the global-routing overflow at placement
-  (run R11); what is left lies over the back-to-back Q and old-data buffers, where only M6 runs east to west.
-  Detailed routing, fill, the GDS, the hand-off views, `make signoff` and the whole sign-off run in both modes
-  wait for a routable floorplan.
 - Clock tree (runs R09 and R12): skew 113.2 ps and insertion 627 ps against the targets of 60 ps and 400 ps, hold
   on the scan shift paths not repaired to the margin, and clock-pin slews up to 142 ps at the slow corner.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
-  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R12, and
-  the netlist-to-RTL check of run R13.
+  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R12.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
 - At 32 lanes one case found by reading the RTL, and not yet simulated, takes ten cycles: an UPDATE seed's second
