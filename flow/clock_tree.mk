@@ -17,3 +17,17 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Hold repair cells
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, hold repair may use the kit's delay cells
+# (HB1xp67 to HB4xp67), which the ban on fractional drives leaves out. One of
+# them replaces several small buffers on a scan path.
+HOLD_STAGES = do-cts do-route do-5_1_grt do-5_2_route do-5_3_fillcell run do-finish do-6_report
+ifneq ($(filter $(HOLD_STAGES),$(MAKECMDGOALS)),)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* \
+    *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+    DFFHQx4_ASAP7*
+endif

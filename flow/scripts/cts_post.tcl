@@ -9,12 +9,11 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# The nets of the tree below root that feed clock gates. These end a gated
-# subtree ahead of the registers, and an SRAM on them is clocked about 250 ps
-# before the flip-flops. That skew gives the macro inputs their 50 ps of hold
-# without buffers (on the register leaves, hold repair ran out at 18,966
-# buffers) and still leaves the write-back register a whole stage into the
-# macro.
+# The nets of the tree below root that feed clock gates. These end ahead of
+# the gates and their subtrees, so an SRAM on them is clocked before the
+# flip-flops. That skew gives the macro inputs their 50 ps of hold with few
+# buffers (on the register leaves, hold repair ran out at 18,966 buffers) and
+# still leaves the write-back register nearly a whole cycle into the macro.
 proc gate_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -44,7 +43,12 @@ proc gate_nets {root} {
     return $leaves
 }
 
-# Each SRAM clock pin joins the gate-feeding net whose driver lies nearest to it
+# Each SRAM clock pin joins the gate-feeding net whose driver lies nearest to
+# it, through a buffer of its own beside the pin. Hung on the net directly,
+# three macros and their long wires slowed one driver to a 318 ps slew, and
+# the fault table was clocked 95 ps after its flops at the fast corner.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
     lassign $entry name root_name
     set inst [$block findInst $name]
@@ -68,9 +72,25 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         set best $root
     }
-    $pin connect $best
-    puts "Clock tree: $name/clk on [$best getName]"
+
+    # Buffer in front of the pin edge, outside the halo
+    set box [$inst getBBox]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set buffer_x [expr {[$box xMin] - 4 * $dbu}]
+    } else {
+        set buffer_x [expr {[$box xMax] + 3 * $dbu}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$name"]
+    set output [odb::dbNet_create $block "sram_clock_$name"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts "Clock tree: $name/clk on [$best getName] through [$buffer getName]"
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
