@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_
                    scan_swap.tcl pdn.tcl pdn_check.tcl)
 PLACE_INPUTS     = $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_check.tcl)
 CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
-ROUTE_INPUTS     = flow/route.mk
+ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl)
 ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl)
 FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
