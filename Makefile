@@ -39,8 +39,8 @@ FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_
                    scan_swap.tcl pdn.tcl pdn_check.tcl)
 PLACE_INPUTS     = $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_check.tcl)
 CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
-ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl)
-ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl)
+ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl grt_layers.tcl hold_cells.tcl)
+ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl grt_layers.tcl hold_cells.tcl)
 FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
 # key(previous key, files): 16 hex digits of the content hash

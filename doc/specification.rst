@@ -143,11 +143,19 @@ both            shift      100 MHz     as func       scan chains
 The two functional clocks are asynchronous. Setup is closed at SS (0.63 V,
 100 C) with 5% OCV, and hold at FF. The clock enters on the west edge and the
 tree is balanced along the long axis. The SRAM clock pins are taken off the
-net before the tree is built and join it afterwards on the nets that feed the
-clock gates, about 250 ps ahead of the registers. The early macro clock gives
-the macro inputs their 50 ps hold time without buffers and moves the same
-time from the write path, which starts at a register, to the read path, which
-starts at the macro's 218 ps clock-to-output.
+net before the tree is built. Afterwards each joins, through a clock buffer
+of its own beside the pin, the net nearest to it among those that feed the
+clock gates, which lies ahead of the gates and their subtrees. The macros
+are then clocked about 60 ps ahead of the registers' mean arrival at the
+slow corner. The early macro clock gives the macro inputs most of their 50 ps
+hold time and moves the same time from the write path, which starts at a
+register, to the read path, which starts at the macro's 218 ps
+clock-to-output.
+
+Hold is repaired after the tree by the flow's buffering. The scan inputs
+whose flip-flop is clocked after the one before it in the chain, which that
+repair leaves short of its margin, then get one ``HB4xp67`` delay cell each
+before routing, and the ECO on the routed database repeats that pass.
 
 The tree is held to the targets below at the slow corner, measured over the
 clock pins of the flip-flops with the SDC's derates.

@@ -58,7 +58,7 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(FLOW_DIR)/scripts/grt_layers.tcl
 remove_fillers
 global_route -start_incremental
 
@@ -66,39 +66,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_buffer_percent 10 -skip_pin_swap
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 
-# What repair leaves (RSZ-0064), mostly scan inputs behind a later clock,
-# gets a delay cell in front of the pin, one a round
-set delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_L]
-for {set round 1} {$round <= 3} {incr round} {
-    set report $::env(REPORTS_DIR)/eco_hold_$round.rpt
-    report_checks -path_delay min -slack_max 0.0 -group_path_count 20000 -endpoint_path_count 1 \
-        -format end > $report
-    set pins {}
-    set source [open $report]
-    foreach line [split [read $source] "\n"] {
-        if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
-            continue
-        }
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq "" || [get_property $pin slack_max] < 100.0} {
-            continue
-        }
-        lappend pins $pin
-    }
-    close $source
-    puts "ECO: round $round, [llength $pins] hold endpoints get a delay cell"
-    if {![llength $pins]} {
-        break
-    }
-    set index 0
-    foreach pin $pins {
-        set net [get_nets -of_objects $pin]
-        insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
-            -buffer_name "eco_hold_${round}_$index" -net_name "eco_hold_net_${round}_$index"
-        incr index
-    }
-    estimate_parasitics -placement
-}
+source $::env(FLOW_DIR)/scripts/hold_cells.tcl
+add_hold_delay_cells 3
 detailed_placement
 check_placement -verbose
 
