@@ -92,7 +92,9 @@ foreach net [$block getNets] {
 puts "ECO: $changed nets to reroute"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+if {$changed} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
