@@ -26,10 +26,11 @@ R13    30b7f33    32      logic checks  \-         \-          \-      \-       
 R14    8092f71    32      placement     -143.4     -0.69       \-      57,055    \-    14,137 (placed)
 R15    b7df978    32      placement     0.0        0.0         \-      1,634     \-    13,948 (placed)
 R16    0f87582    32      logic checks  \-         \-          \-      \-        \-    \-
+R17    d1b9163    32      clock tree    +0.04      0.0         -42.5   3         \-    see record
 =====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
