@@ -26,7 +26,7 @@ R13    30b7f33    32      logic checks  \-         \-          \-      \-       
 R14    8092f71    32      placement     -143.4     -0.69       \-      57,055    \-    14,137 (placed)
 R15    b7df978    32      placement     0.0        0.0         \-      1,634     \-    13,948 (placed)
 R16    0f87582    32      logic checks  \-         \-          \-      \-        \-    \-
-R17    d1b9163    32      clock tree    +0.04      0.0         -42.5   3         \-    14,785 (clock tree)
+R17    d1b9163    32      clock tree    +0.04      0.0         -42.5   3         \-    15,621 (after repair)
 =====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
