@@ -165,6 +165,7 @@ signoff: final handoff
 	status=0; \
 	$(MAKE) --no-print-directory model || status=1; \
 	tests/run_xprop.sh || status=1; \
+	tests/run_rebuild_stall.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_place.odb || status=1; \
 	tests/run_scan_shift.sh $(RESULTS)/6_final.odb $(CHECKS)/scan_shift || status=1; \
 	$(OPENROAD_PYTHON) $(SCRIPTS)/layout_checks.py --odb $(RESULTS)/6_final.odb \

@@ -862,12 +862,16 @@ nine cycles, the limit. The cases are listed below.
   S0 in adjacent cycles.
 
 The bench measured at most nine at 32 lanes, reached in 13 of 98 random seeds.
-One case at 32 lanes exceeds the limit by analysis and is open. The second beat
-of an UPDATE seed stalls when the completing beat of a normal UPDATE, which
-reads the old-data buffer, is in S2. When this stall falls in cycle 0 while a
+One case at 32 lanes exceeds the limit and is open. The second beat of an
+UPDATE seed stalls when the completing beat of a normal UPDATE, which reads
+the old-data buffer, is in S2. When this stall falls in cycle 0 while a
 rebuild line waits in the other entry, the seed's second beat takes S0 in
 cycle 1, the rebuild line in cycles 2 and 3, and the last line follows, which
-gives ten.
+gives ten. The directed run ``rebuild_stall`` (``tests/run_rebuild_stall.sh``)
+builds this case and measures ten cycles when the rebuild's last two returns
+come two idle cycles after the UPDATE's completing return and the seed is
+taken within one cycle of it. The run fails, and the miss stands in
+``signoff/pending``.
 
 10 Physical budgets
 ===================

@@ -85,9 +85,11 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R12.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
-- At 32 lanes one case found by reading the RTL, and not yet simulated, takes ten cycles: an UPDATE seed's second
-  beat stalls behind a completing UPDATE's old-data read whatever the beat, and a rebuild line waits behind it
-  (specification section 9.3).
+- Rebuild latency at 32 lanes: an UPDATE seed's second beat that stalls behind a completing UPDATE's old-data read
+  in the cycle of a rebuild's last return puts the rebuild at ten cycles, one over the limit. The directed run
+  `rebuild_stall` (`tests/run_rebuild_stall.sh`, part of `make signoff`) measures ten and fails; the miss is in
+  `signoff/pending` (specification section 9.3). It is kept outside the sign-off bench, which holds at most twelve
+  runs and needs every run to pass for its mutants. The RTL is unchanged so far.
 - One mutant survivor (a copy of the rebuild-coming flag in one 64-bit group of the response register) changes
   `rsp_data` only while `rsp_valid` is low; the bench does not check data without valid.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
