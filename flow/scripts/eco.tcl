@@ -62,8 +62,9 @@ source $::env(FLOW_DIR)/scripts/grt_layers.tcl
 remove_fillers
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_buffer_percent 10 -skip_pin_swap
+# Only real misses: a margin here would touch hundreds of nets and cost a
+# whole detailed route for slack that sign-off does not ask for
+repair_timing -hold -hold_margin 0 -max_buffer_percent 10 -skip_pin_swap
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 
 source $::env(FLOW_DIR)/scripts/hold_cells.tcl
