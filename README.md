@@ -57,10 +57,10 @@ Verilog 13, Python 3 with pytest, and rumur for the Murphi models (`apt-get inst
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes; `eco` is the scripted timing ECO on the routed database (`flow/scripts/eco.tcl`) |
 | `make model` | both Murphi models (about two minutes) |
 | `make bench`, `make xprop` | the testbench through `signoff`, the four-state simulation in Icarus |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the Murphi models, the four-state simulation, the floorplan and scan check, the scan shift simulation (`tests/run_scan_shift.sh`), the layout checks (`flow/scripts/layout_checks.py`) and `signoff run`; it fails if any of them fails |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the Murphi models, the four-state simulation, the directed rebuild-latency run (`tests/run_rebuild_stall.sh`), the floorplan and scan check, the scan shift simulation (`tests/run_scan_shift.sh`), the layout checks (`flow/scripts/layout_checks.py`) and `signoff run`; it fails if any of them fails |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a Liberty view for each corner under `build/handoff/` |
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
