@@ -22,6 +22,10 @@ from openroad import Design, Tech
 
 UTILIZATION     = 0.52
 ASPECT          = 4.0       # die width over die height
+
+# Fixed at RTL freeze from the netlist of commit 8092f71 (specification
+# section 10.1); later netlists keep it and only report their utilization
+FROZEN_DIE_UM   = (434.106, 108.270)
 COLUMNS         = 64        # byte columns along the long edges
 MIN_BAND_UM     = 14.0      # rows beside a macro
 CORE_MARGIN_UM  = 2.16      # eight rows, and 45 M4 pitches, so core origin is on both grids
@@ -248,6 +252,9 @@ def size_outline(data):
     site_width = data.um(data.site.getWidth())
     core_height = snap_near(die_height - 2 * margin, row_height)
     core_width = snap_near(core_area / core_height, site_width)
+    if FROZEN_DIE_UM:
+        core_width = FROZEN_DIE_UM[0] - 2 * margin
+        core_height = FROZEN_DIE_UM[1] - 2 * margin
     die = (0.0, 0.0, core_width + 2 * margin, core_height + 2 * margin)
     core = (margin, margin, margin + core_width, margin + core_height)
 
