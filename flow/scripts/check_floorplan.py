@@ -401,11 +401,15 @@ def check_scan(block):
     report("chain balance", max(lengths) - min(lengths) <= 1,
            f"core chains of {min(lengths)} to {max(lengths)} flops, chain 0 of {len(chains[0])}")
 
+    # A synchronizer's reset gate hides its source, so its first stage is
+    # also known by name
     bad_ends = []
     for chain, flops in chains.items():
         last = flops[-1]
         source = source_flop(last.findITerm("D").getNet())
-        if source in ASYNCHRONOUS:
+        if ".stage_first" in last.getName():
+            bad_ends.append(chain)
+        elif source in ASYNCHRONOUS:
             bad_ends.append(chain)
         elif source is not None and not isinstance(source, str):
             if clock_port(source.findITerm("CLK")) != clock_port(last.findITerm("CLK")):

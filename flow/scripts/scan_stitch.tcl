@@ -129,6 +129,10 @@ foreach inst [$block getInsts] {
 # A chain must not end on a synchronizer's first stage: its D comes from an
 # asynchronous port or from a flop of the other clock
 proc may_end_chain {inst} {
+    # The synchronizers' reset gate hides their source, so their name counts
+    if {[string match "*.stage_first*" [$inst getName]]} {
+        return 0
+    }
     set source [driving_flop [[$inst findITerm D] getNet]]
     if {$source eq "port"} {
         return 0
