@@ -109,6 +109,7 @@ estimate_parasitics -placement
 # the stock fifth of the cell count
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

@@ -17,3 +17,4 @@ estimate_parasitics -placement
 add_hold_delay_cells 3
 detailed_placement
 check_placement -verbose
+global_connect
