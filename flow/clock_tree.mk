@@ -22,9 +22,10 @@ export POST_CTS_TCL     = $(FLOW_DIR)/scripts/cts_post.tcl
 # Hold repair cells
 # ----------------------------------------------------------------------------
 
-# From the clock tree on, hold repair may use the kit's delay cells
-# (HB1xp67 to HB4xp67), which the ban on fractional drives leaves out. One of
-# them replaces several small buffers on a scan path.
+# From the clock tree on, the kit's delay cells (HB1xp67 to HB4xp67) are
+# free, which the ban on fractional drives leaves out. The flow's hold repair
+# still picks BUFx2; the delay cells serve the hold pass before routing
+# (flow/scripts/hold_cells.tcl).
 HOLD_STAGES = do-cts do-route do-5_1_grt do-5_2_route do-5_3_fillcell run do-finish do-6_report
 ifneq ($(filter $(HOLD_STAGES),$(MAKECMDGOALS)),)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp2_ASAP7* \
