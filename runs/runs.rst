@@ -6,31 +6,34 @@ Each run that decided something is listed below with its record. Timing is
 at the slow corner with 5% OCV and the specification's uncertainty, ideal
 clocks before the clock tree and placement parasitics after it. Hold is at the
 slow corner. Overflow is the global router's; DRC is the detailed router's
-count. A dash means the stage was not reached or the figure not taken.
+count (for R18 after its second iteration, since the router was stopped in
+its third). A dash means the stage was not reached or the figure not taken.
 
-=====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
-Run    Commit     LANES   Stage         WNS (ps)   TNS (ns)    Hold    Overflow  DRC   Area (std cells, um2)
-=====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
-R01    8e74673    64, 32  synthesis     \-         \-          \-      \-        \-    14,596 / 12,471
-R02    8e74673    64      placement     -158.0     -155.0      \-      \-        \-    14,596 (synthesis)
-R03    see R03    32      placement     -82.0      -23.6       \-      \-        \-    11,970 (synthesis)
-R04    14b0cde    32      placement     -101.8     -11.8       \-      \-        \-    11,978 (synthesis)
-R06    b7aeea4    32      placement     -77.1      -4.7        \-      \-        \-    12,147 (synthesis)
-R07    e10c631    32      placement     -61.2      -3.9        \-      \-        \-    12,100 (synthesis)
-R08    96b083d    32      placement     -32.6      -2.07       \-      \-        \-    14,088 (placed)
-R09    5447c3b    32      clock tree    -42.7      -1.43       -91.5   \-        \-    16,177 (after repair)
-R10    88d22fd    32      global route  \-         \-          \-      156,764   \-    16,177 (clock tree)
-R11    9f3c1eb    32      placement     -22.2      -0.25       \-      54,500    \-    14,027 (placed)
-R12    9f3c1eb    32      global route  -4.5       -0.01       \-      66,867    \-    15,995 (clock tree)
-R13    30b7f33    32      logic checks  \-         \-          \-      \-        \-    \-
-R14    8092f71    32      placement     -143.4     -0.69       \-      57,055    \-    14,137 (placed)
-R15    b7df978    32      placement     0.0        0.0         \-      1,634     \-    13,948 (placed)
-R16    0f87582    32      logic checks  \-         \-          \-      \-        \-    \-
-R17    d1b9163    32      clock tree    +0.04      0.0         -42.5   3         \-    15,621 (after repair)
-=====  =========  ======  ============  =========  ==========  ======  ========  ====  =========================
+=====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
+Run    Commit     LANES   Stage         WNS (ps)   TNS (ns)    Hold    Overflow  DRC     Area (std cells, um2)
+=====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
+R01    8e74673    64, 32  synthesis     \-         \-          \-      \-        \-      14,596 / 12,471
+R02    8e74673    64      placement     -158.0     -155.0      \-      \-        \-      14,596 (synthesis)
+R03    see R03    32      placement     -82.0      -23.6       \-      \-        \-      11,970 (synthesis)
+R04    14b0cde    32      placement     -101.8     -11.8       \-      \-        \-      11,978 (synthesis)
+R06    b7aeea4    32      placement     -77.1      -4.7        \-      \-        \-      12,147 (synthesis)
+R07    e10c631    32      placement     -61.2      -3.9        \-      \-        \-      12,100 (synthesis)
+R08    96b083d    32      placement     -32.6      -2.07       \-      \-        \-      14,088 (placed)
+R09    5447c3b    32      clock tree    -42.7      -1.43       -91.5   \-        \-      16,177 (after repair)
+R10    88d22fd    32      global route  \-         \-          \-      156,764   \-      16,177 (clock tree)
+R11    9f3c1eb    32      placement     -22.2      -0.25       \-      54,500    \-      14,027 (placed)
+R12    9f3c1eb    32      global route  -4.5       -0.01       \-      66,867    \-      15,995 (clock tree)
+R13    30b7f33    32      logic checks  \-         \-          \-      \-        \-      \-
+R14    8092f71    32      placement     -143.4     -0.69       \-      57,055    \-      14,137 (placed)
+R15    b7df978    32      placement     0.0        0.0         \-      1,634     \-      13,948 (placed)
+R16    0f87582    32      logic checks  \-         \-          \-      \-        \-      \-
+R17    d1b9163    32      clock tree    +0.04      0.0         -42.5   3         \-      15,621 (after repair)
+R18    0e3c65b    32      detail route  +0.034     0.0         +8.0    0         15,986  15,979 (global route)
+R19    0e3c65b    32      logic checks  \-         \-          \-      \-        \-      \-
+=====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
