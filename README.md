@@ -8,11 +8,12 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 at 1.2 GHz (833 ps at the slow corner) with full scan. The design is described in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, and what chip integration must provide in `doc/integration.rst`.
 
-![Clock-tree database of dumaguete_ec, cells coloured by unit](runs/cts.png)
+![Global-route database of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The clock-tree database of run R09: the six 64x256 macros in one row across the middle (P, Q and old-data
-buffer of the low half in the west, mirrored in the east), the fault table at the west edge, the tracker (dark
-blue) in the north band west of the centre, command and return registers in the south band.
+The global-route database of run R18: the six 64x256 macros in one row across the middle, each buffer's low
+and high halves facing each other across a pair channel (P in the west, old data at the centre, Q in the east),
+the fault table at the west edge, the tracker (dark blue) in the north band over the centre, command and return
+registers in the south band.
 
 RTL freeze is declared at commit 8092f71. Its netlist (84,130 cells) fixes the outline at 52% utilization and 4:1:
 a die of 434.106 x 108.270 um (47,001 um2), derived in section 10.1 of the specification. Later RTL changes
@@ -20,9 +21,11 @@ need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The design is not signed off. It has been placed, given a clock tree and globally routed; global routing overflows
-(design review R21), so detailed routing, the GDS and a whole sign-off run have not been made. Each figure below
-names the commit and the run that gave it.
+The design is not signed off. The first full pass (run R18, `make signoff` in a clean clone) placed the design,
+built the clock tree, closed hold and routed it globally without overflow, but detailed routing was stopped in its
+third iteration with about 14,000 violations, mostly on M2 and M3, since it would not converge within the session.
+No routed database, GDS or hand-off view exists yet, and the whole sign-off run has not been made; the checks that
+can judge the global-route database were run (R19). Each figure below names the commit and the run that gave it.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -42,8 +45,10 @@ names the commit and the run that gave it.
 | line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 8092f71, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 8092f71, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
-| size, structure, crossings, equivalence, gate-level simulation | sign-off checks | pass on the synthesized and clock-tree netlists | 9f3c1eb with the `[[allow]]` of 96d27bb, runs/r13_logic_checks.rst |
-| netlist against RTL | sign-off check | passes on the synthesized netlist (7 of 7) once the egress originals keep their own flops; it failed before with 58 registers unpaired | 0f87582, runs/r16_rtl_check.rst; 30b7f33, R13 |
+| size, structure, equivalence, gate-level simulation | sign-off checks | pass on the global-route netlist (83,822 cells synthesized) | 0e3c65b, R19 |
+| netlist against RTL | sign-off check | passes on the global-route netlist (7 of 7) once the egress originals keep their own flops; it failed before with 58 registers unpaired | 0e3c65b, R19; 0f87582, runs/r16_rtl_check.rst |
+| detailed routing | no violation | 56,244 violations after the first iteration, 15,986 after the second; stopped in the third (14,215 at 60%) | 0e3c65b, runs/r18_first_full_pass.rst |
+| sign-off checks on the global-route database | sign-off | placement, size, structure, macros, equivalence, gate-level simulation and netlist against RTL pass; crossings (a chain ending on a synchronizer's first stage) and grid (34,728 open supply pins of late cells) fail, both fixed in the scripts since | 0e3c65b, runs/r19_signoff_global_route.rst; e3663aa, afcd13c |
 | IR drop, DRC, LVS, power, timing with parasitics | sign-off limits | not run: no routed database | |
 
 ## Tools
@@ -81,8 +86,19 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 
 - Clock tree (runs R09 and R12): skew 113.2 ps and insertion 627 ps against the targets of 60 ps and 400 ps, hold
   on the scan shift paths not repaired to the margin, and clock-pin slews up to 142 ps at the slow corner.
+- Detailed routing does not converge within a session (run R18): the pins of 111,878 cells, 17,310 of them hold
+  buffers and delay cells, crowd M2 and M3, and the router needed 36 to 49 minutes an iteration at ten threads and
+  up to 42 GB. Next: hold back more of M2 and M3 in global routing, and order the scan chains by clock arrival so
+  that the shift paths need fewer hold buffers. The ECO stage (`flow/scripts/eco.tcl`), the final report, the GDS,
+  the hand-off views (`make handoff`), the layout checks on the final layout and the whole sign-off run in both
+  modes are untested until then.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
-  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion and skew misses of run R12.
+  synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion (481.1 ps) and skew (98.3 ps)
+  misses of run R17, and the directed rebuild-latency run below.
+- Clock pins: 361 of 19,264 have a slew above 60 ps at the slow corner (worst 136.6 ps, on leaves of gated
+  registers), against the sign-off clocks check's 60 ps at typical (R17).
+- The run of R18 took the outline from the netlist after freeze (433.404 x 108.270 um, 0.702 um narrower than the
+  frozen outline); the floorplan script now keeps the frozen outline.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
 - Rebuild latency at 32 lanes: an UPDATE seed's second beat that stalls behind a completing UPDATE's old-data read
