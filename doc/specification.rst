@@ -175,6 +175,15 @@ cells, one gate for at most 128 flops. Each gate is enabled by the register's
 load condition and its ``SE`` pin is driven by ``scan_en``. Port registers are
 never gated, so that they stay within the port-register skew window.
 
+Flip-flops outside the reset synchronizers are swapped to ``SDFH`` after the
+floorplan and stitched after global placement into 32 chains of one clock
+each. Chain 0 holds the 154 ``fabric_clk`` flip-flops, and chains 1 to 31
+hold the ``core_clk`` flip-flops in horizontal bands of 616 or 617, each
+running east and back west so that both ends lie at the west edge. No chain
+ends on a synchronizer's first stage. That stage is known by its source in
+the other domain or, since its synchronous reset puts a gate in front of D,
+by its name (``stage_first``).
+
 3 Operations
 ============
 
