@@ -64,6 +64,36 @@ and the global router holds back only 0.20 of their capacity. Of these cells
 HB4 delay cells, 1,390 from the hold pass and the rest from the repair after
 global routing.
 
+Trial with more of M2 and M3 held back
+======================================
+
+To see how much of the detailed router's load the lower layers' capacity
+explains, the clock-tree database of this run was given the hold cells again
+and routed globally with 0.50 held back on M2, 0.40 on M3 and 0.10 on M4 to
+M7, then through the detailed router's first iteration alone, at ten
+threads. The global router ended without overflow after about 24 extra
+iterations and moved demand from M2 (397,360 to 292,332) and M3 (482,539 to
+420,107) to M4 to M7. The repair after global routing was left out, so the
+database differs from the run's by a few hundred cells. The first iteration
+compares as listed below.
+
+===============================  ==============  ==============
+item                             R18             trial
+===============================  ==============  ==============
+violations after iteration 0     56,244          45,713
+M2 short                         5,777           2,531
+M2 end-of-line keep-out          12,592          9,603
+M3 spacing                       3,446           2,270
+M4 short                         2,108           2,094
+elapsed time                     36 min          32 min
+memory peak                      37.6 GB         35.7 GB
+===============================  ==============  ==============
+
+The lower layers' capacity explains a fifth of the violations, not most of
+them, so it helps but does not make the router converge within a session on
+its own. Fewer cells on the lower layers, above all the 13,477 hold buffers
+of the scan paths, is the larger lever.
+
 Findings
 ========
 
@@ -78,7 +108,7 @@ Open
 ====
 
 The stages after detailed routing (ECO, final report, GDS, hand-off views)
-and the whole sign-off run wait for a detailed route that converges. Lower
-layers held back more in global routing (about 0.5 on M2 and 0.4 on M3, as
-the upper layers have room), and fewer hold buffers from a scan order that
-follows the clock tree, are the next steps for routing time.
+and the whole sign-off run wait for a detailed route that converges. Fewer
+hold buffers from a scan order that follows the clock tree, and the lower
+layers held back more in global routing, as in the trial above, are the next
+steps for routing time.
