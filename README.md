@@ -88,8 +88,9 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   on the scan shift paths not repaired to the margin, and clock-pin slews up to 142 ps at the slow corner.
 - Detailed routing does not converge within a session (run R18): the pins of 111,878 cells, 17,310 of them hold
   buffers and delay cells, crowd M2 and M3, and the router needed 36 to 49 minutes an iteration at ten threads and
-  up to 42 GB. Next: hold back more of M2 and M3 in global routing, and order the scan chains by clock arrival so
-  that the shift paths need fewer hold buffers. The ECO stage (`flow/scripts/eco.tcl`), the final report, the GDS,
+  up to 42 GB. Holding back 0.5 of M2 and 0.4 of M3 in global routing cut the first iteration's violations only
+  from 56,244 to 45,713 (trial in R18). Next: order the scan chains by clock arrival so that the shift paths need
+  fewer of the 13,477 hold buffers, and hold back more of the lower layers. The ECO stage (`flow/scripts/eco.tcl`), the final report, the GDS,
   the hand-off views (`make handoff`), the layout checks on the final layout and the whole sign-off run in both
   modes are untested until then.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
