@@ -37,8 +37,8 @@ SCRIPTS          = flow/scripts
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/config.mk $(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_place.tcl macro_check.tcl \
                    scan_swap.tcl pdn.tcl pdn_check.tcl)
-PLACE_INPUTS     = $(addprefix $(SCRIPTS)/,scan_stitch.tcl place_check.tcl)
-CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
+PLACE_INPUTS     = flow/place.mk $(addprefix $(SCRIPTS)/,scan_lib.tcl scan_stitch.tcl place_check.tcl)
+CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl scan_lib.tcl scan_restitch.tcl)
 ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl grt_layers.tcl hold_cells.tcl)
 ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl grt_layers.tcl hold_cells.tcl)
 FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)

@@ -97,16 +97,6 @@ export PDN_TCL          = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL     = $(FLOW_DIR)/scripts/pdn_check.tcl
 
 # ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_check.tcl
-export PLACE_DENSITY    = 0.62
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-
-# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -120,6 +110,7 @@ export TNS_END_PERCENT  = 100
 
 # Each stage's settings sit in a file of their own, so that a change to one
 # redoes only that stage and the ones after it
+include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/clock_tree.mk
 include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/final.mk

@@ -93,6 +93,12 @@ foreach entry $::sram_clock_pins {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
@@ -105,7 +111,7 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# Scan neighbours on branches up to 130 ps apart need more hold buffers than
+# Scan neighbours on different branches may still need more hold buffers than
 # the stock fifth of the cell count
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
