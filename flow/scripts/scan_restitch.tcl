@@ -45,9 +45,10 @@ proc hilbert_key {x y order} {
     return $key
 }
 
-set die [$block getDieArea]
-set grid_order 10
-set grid_step [expr {max([$die dx], [$die dy]) / double(1 << $grid_order) + 1}]
+# Hooks run inside a procedure, so the grid is global by name
+set ::die [$block getDieArea]
+set ::grid_order 10
+set ::grid_step [expr {max([$::die dx], [$::die dy]) / double(1 << $::grid_order) + 1}]
 
 proc point_key {x y} {
     set col [expr {int(($x - [$::die xMin]) / $::grid_step)}]
