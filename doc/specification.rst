@@ -152,10 +152,11 @@ hold time and moves the same time from the write path, which starts at a
 register, to the read path, which starts at the macro's 218 ps
 clock-to-output.
 
-Hold is repaired after the tree by the flow's buffering. The scan inputs
-whose flip-flop is clocked after the one before it in the chain, which that
-repair leaves short of its margin, then get one ``HB4xp67`` delay cell each
-before routing, and the ECO on the routed database repeats that pass.
+Before hold is repaired, the scan chains are stitched again along the
+built tree (below). Hold is then repaired by the flow's buffering. The
+inputs that this repair leaves short of its margin get one ``HB4xp67`` delay
+cell each before routing, and the ECO on the routed database repeats that
+pass.
 
 The tree is held to the targets below at the slow corner, measured over the
 clock pins of the flip-flops with the SDC's derates.
@@ -178,11 +179,20 @@ never gated, so that they stay within the port-register skew window.
 Flip-flops outside the reset synchronizers are swapped to ``SDFH`` after the
 floorplan and stitched after global placement into 32 chains of one clock
 each. Chain 0 holds the 154 ``fabric_clk`` flip-flops, and chains 1 to 31
-hold the ``core_clk`` flip-flops in horizontal bands of 616 or 617, each
-running east and back west so that both ends lie at the west edge. No chain
-ends on a synchronizer's first stage. That stage is known by its source in
-the other domain or, since its synchronous reset puts a gate in front of D,
-by its name (``stage_first``).
+hold the ``core_clk`` flip-flops, 616 or 617 each. After global placement
+each core chain takes a horizontal band and runs east and back west, so that
+both ends lie at the west edge. After the clock tree is built, the chains
+are stitched again in the order of a walk down the tree: leaf by leaf, the
+flip-flops of one leaf nearest first, the subtrees of each branch in the
+order of a Hilbert curve through their mean positions. The walk is then cut
+into the 31 core chains. Neighbours on a leaf share their whole clock path,
+so OCV costs their shift path nothing. In band order most neighbours hung on
+different leaves, and about 13,500 of the 19,200 shift paths needed a hold
+buffer. The chains keep their number, clocks, lengths and ports, and they
+still follow the placement at the scale of the tree's clusters, at about
+twice the band order's wire length. No chain ends on a synchronizer's first
+stage. That stage is known by its source in the other domain or, since its
+synchronous reset puts a gate in front of D, by its name (``stage_first``).
 
 3 Operations
 ============
