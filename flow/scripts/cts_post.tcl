@@ -111,6 +111,12 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# The re-stitch leaves long scan wires where the walk moves between
+# subtrees and from each chain's last flop to its port. On flops whose output
+# also drives logic they slowed setup paths by up to 484 ps at slews above
+# 1 ns, so wires, slews and loads are repaired first.
+repair_design_helper
+
 # Scan neighbours on different branches may still need more hold buffers than
 # the stock fifth of the cell count
 repair_timing_helper -max_buffer_percent 40

@@ -178,7 +178,13 @@ foreach {clock first_chain count_of_chains} {fabric_clk 0 1 core_clk 1 31} {
     for {set index 0} {$index < $count_of_chains} {incr index} {
         set first [expr {$index * $count / $count_of_chains}]
         set last  [expr {($index + 1) * $count / $count_of_chains - 1}]
-        dict set chains [expr {$first_chain + $index}] [fix_chain_end [lrange $walk $first $last]]
+        # The end nearer the ports on the west edge is the last flop, whose
+        # output wire runs to scan_out
+        set part [lrange $walk $first $last]
+        if {[lindex [[lindex $part 0] getLocation] 0] < [lindex [[lindex $part end] getLocation] 0]} {
+            set part [lreverse $part]
+        }
+        dict set chains [expr {$first_chain + $index}] [fix_chain_end $part]
     }
 }
 
