@@ -180,17 +180,18 @@ Flip-flops outside the reset synchronizers are swapped to ``SDFH`` after the
 floorplan and stitched after global placement into 32 chains of one clock
 each. Chain 0 holds the 154 ``fabric_clk`` flip-flops, and chains 1 to 31
 hold the ``core_clk`` flip-flops, 616 or 617 each. After global placement
-each core chain takes a horizontal band and runs east and back west, so that
-both ends lie at the west edge. After the clock tree is built, the chains
-are stitched again in the order of a walk down the tree: leaf by leaf, the
-flip-flops of one leaf nearest first, the subtrees of each branch in the
-order of a Hilbert curve through their mean positions. The walk is then cut
-into the 31 core chains. Neighbours on a leaf share their whole clock path,
-so OCV costs their shift path nothing. In band order most neighbours hung on
-different leaves, and about 13,500 of the 19,200 shift paths needed a hold
-buffer. The chains keep their number, clocks, lengths and ports, and they
-still follow the placement at the scale of the tree's clusters, at about
-twice the band order's wire length. No chain ends on a synchronizer's first
+each core chain takes a horizontal band and runs east along its lower half
+and back west along its upper half, so that both ends lie at the west edge,
+where the scan ports are. After the clock tree is built, the chains are
+stitched again with the same bands and loops laid over whole clock-tree
+leaves: the bands are cut by the leaves' mean y, each half-band is walked by
+the leaves' mean x, and the flip-flops of one leaf follow one another,
+nearest first. Neighbours on a leaf share their whole clock path, so OCV
+costs their shift path next to nothing. In plain band order most neighbours
+hung on different leaves, and about 13,500 of the 19,200 shift paths needed
+a hold buffer. A walk down the tree that ignored the bands (run R20) left
+the last flip-flops of eastern chains far from their ports and missed the
+scan port budgets by up to 88 ps. No chain ends on a synchronizer's first
 stage. That stage is known by its source in the other domain or, since its
 synchronous reset puts a gate in front of D, by its name (``stage_first``).
 

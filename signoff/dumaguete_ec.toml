@@ -46,7 +46,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to SDFH after the floorplan and stitched into 32 chains after placement"
+reason = "flops are swapped to SDFH after the floorplan, stitched into 32 chains after placement and stitched again along the clock tree"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -111,10 +111,10 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# The re-stitch leaves long scan wires where the walk moves between
-# subtrees and from each chain's last flop to its port. On flops whose output
-# also drives logic they slowed setup paths by up to 484 ps at slews above
-# 1 ns, so wires, slews and loads are repaired first.
+# The re-stitch leaves some long scan wires between leaves and to the
+# ports. On flops whose output also drives logic such wires slowed setup
+# paths by up to 484 ps at slews above 1 ns (R20, with an earlier order), so
+# wires, slews and loads are repaired first.
 repair_design_helper
 
 # Scan neighbours on different branches may still need more hold buffers than

@@ -1,18 +1,17 @@
 # ============================================================================
 # scan_restitch.tcl
-# Orders the scan chains along the built clock tree
+# Stitches the scan chains again by clock-tree leaf
 # ============================================================================
 
 # Sourced by cts_post.tcl before timing repair. The stitch after placement
 # runs each chain through a band of the core by location, so neighbours on a
 # chain hang on different clock-tree leaves and their shift paths see the OCV
-# of the whole tree below the branch that they share: after the clock tree
-# about 13,500 of the 19,200 shift paths needed a hold buffer. Here the
-# chains take the flops in the order of a walk down the tree, one leaf after
-# another, so that most neighbours share a leaf and the rest share a low
-# branch. The chains keep their number, their clocks, their balance, their
-# ports and the rule for their ends; each still follows the placement, at
-# the granularity of the tree's clusters.
+# of the clock tree below the branch that they share: after the clock tree
+# about 13,500 of the 19,200 shift paths needed a hold buffer. Here the same
+# bands and loops are laid over whole leaves: each leaf's flops follow one
+# another, so most neighbours share a leaf. The chains keep their number,
+# clocks, balance and ports, both ends stay at the west edge, where the
+# scan ports and their budgets are, and the rule for the last flop holds.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -22,97 +21,55 @@ source $::env(FLOW_DIR)/scripts/scan_lib.tcl
 set flops_by_clock [scan_flops_by_clock]
 
 # ----------------------------------------------------------------------------
-# Walk down the clock tree
+# Leaves
 # ----------------------------------------------------------------------------
 
-# Position along a Hilbert curve over a grid of side 2^order (x and y within
-# it): cells close on the curve are close in the core
-proc hilbert_key {x y order} {
-    set side [expr {1 << $order}]
-    set key 0
-    for {set s [expr {$side / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
-        set rx [expr {($x & $s) > 0}]
-        set ry [expr {($y & $s) > 0}]
-        incr key [expr {$s * $s * ((3 * $rx) ^ $ry)}]
-        if {$ry == 0} {
-            if {$rx == 1} {
-                set x [expr {$side - 1 - $x}]
-                set y [expr {$side - 1 - $y}]
-            }
-            lassign [list $y $x] x y
-        }
+# Each flop with its leaf (the net on its clock pin) and the leaf's mean
+# position: {inst leaf leaf_x leaf_y x y}
+proc leaf_entries {insts} {
+    set members [dict create]
+    foreach inst $insts {
+        dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    return $key
-}
-
-# Hooks run inside a procedure, so the grid is global by name
-set ::die [$block getDieArea]
-set ::grid_order 10
-set ::grid_step [expr {max([$::die dx], [$::die dy]) / double(1 << $::grid_order) + 1}]
-
-proc point_key {x y} {
-    set col [expr {int(($x - [$::die xMin]) / $::grid_step)}]
-    set row [expr {int(($y - [$::die yMin]) / $::grid_step)}]
-    return [hilbert_key $col $row $::grid_order]
-}
-
-proc inst_key {inst} {
-    lassign [$inst getLocation] x y
-    return [point_key $x $y]
-}
-
-# The scan flops below net, leaf by leaf. At each net the flops come first,
-# in curve order, then the subtrees of its buffers, inverters and clock
-# gates, in the curve order of the mean position of their flops.
-# Returns {flops sum_x sum_y}.
-proc tree_walk {net depth} {
-    if {$depth > 64} {
-        utl::error FLW 940 "clock tree deeper than 64 at [$net getName]"
-    }
-    set flops {}
-    set subtrees {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match "SDFH*" $master]} {
-            if {[[$iterm getMTerm] getName] ne "CLK"} {
-                continue
-            }
+    set entries {}
+    dict for {leaf flops} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
             lassign [$inst getLocation] x y
-            lappend flops [list $inst [inst_key $inst]]
             incr sum_x $x
             incr sum_y $y
-        } elseif {[regexp {^(BUF|CLKBUF|INV|CKINV|ICG)} $master]} {
-            if {[string match "ICG*" $master] && [[$iterm getMTerm] getName] ne "CLK"} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lassign [tree_walk [$output getNet] [expr {$depth + 1}]] below bx by
-                    if {[llength $below]} {
-                        set n [llength $below]
-                        set key [point_key [expr {$bx / $n}] [expr {$by / $n}]]
-                        lappend subtrees [list $below $key]
-                        incr sum_x $bx
-                        incr sum_y $by
-                    }
-                }
-            }
+        }
+        set leaf_x [expr {$sum_x / [llength $flops]}]
+        set leaf_y [expr {$sum_y / [llength $flops]}]
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            lappend entries [list $inst $leaf $leaf_x $leaf_y $x $y]
         }
     }
+    return $entries
+}
+
+# Sorted by a leaf coordinate (index 2 for x, 3 for y), leaves kept whole and
+# each leaf's flops by their own y
+proc by_leaf {entries index {order -increasing}} {
+    set entries [lsort -integer -index 5 $entries]
+    set entries [lsort -index 1 $entries]
+    return [lsort -integer $order -index $index $entries]
+}
+
+# One chain: east along the lower half of the band, back west along the
+# upper half, leaf by leaf
+proc band_loop {entries} {
+    set entries [by_leaf $entries 3]
+    set half [expr {[llength $entries] / 2}]
+    set lower [by_leaf [lrange $entries 0 [expr {$half - 1}]] 2]
+    set upper [by_leaf [lrange $entries $half end] 2 -decreasing]
     set order {}
-    foreach entry [lsort -integer -index 1 $flops] {
+    foreach entry [concat $lower $upper] {
         lappend order [lindex $entry 0]
     }
-    foreach entry [lsort -integer -index 1 $subtrees] {
-        lappend order {*}[lindex $entry 0]
-    }
-    return [list $order $sum_x $sum_y]
+    return [shorten_leaf_runs $order]
 }
 
 # Within each run of flops on one leaf, nearest neighbour first, from the
@@ -153,39 +110,20 @@ proc shorten_leaf_runs {walk} {
     return $result
 }
 
-proc clock_walk {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    return [shorten_leaf_runs [lindex [tree_walk $net 0] 0]]
-}
-
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 
+# Chain 0 holds the fabric_clk flops; the core_clk flops are cut into bands
+# of equal count from south to north by their leaves' mean y
 set chains [dict create]
-foreach {clock first_chain count_of_chains} {fabric_clk 0 1 core_clk 1 31} {
-    set walk {}
-    foreach inst [clock_walk $clock] {
-        if {[dict exists $::scan_domain [$inst getName]] && [dict get $::scan_domain [$inst getName]] eq $clock} {
-            lappend walk $inst
-        }
-    }
-    if {[llength $walk] != [llength [dict get $flops_by_clock $clock]]} {
-        utl::error FLW 941 "the walk down $clock reaches [llength $walk] of\
-            [llength [dict get $flops_by_clock $clock]] scan flops"
-    }
-    set count [llength $walk]
-    for {set index 0} {$index < $count_of_chains} {incr index} {
-        set first [expr {$index * $count / $count_of_chains}]
-        set last  [expr {($index + 1) * $count / $count_of_chains - 1}]
-        # The end nearer the ports on the west edge is the last flop, whose
-        # output wire runs to scan_out
-        set part [lrange $walk $first $last]
-        if {[lindex [[lindex $part 0] getLocation] 0] < [lindex [[lindex $part end] getLocation] 0]} {
-            set part [lreverse $part]
-        }
-        dict set chains [expr {$first_chain + $index}] [fix_chain_end $part]
-    }
+dict set chains 0 [fix_chain_end [band_loop [leaf_entries [dict get $flops_by_clock fabric_clk]]]]
+set core_entries [by_leaf [leaf_entries [dict get $flops_by_clock core_clk]] 3]
+set count [llength $core_entries]
+for {set chain 1} {$chain <= $core_chains} {incr chain} {
+    set first [expr {($chain - 1) * $count / $core_chains}]
+    set last  [expr {$chain * $count / $core_chains - 1}]
+    dict set chains $chain [fix_chain_end [band_loop [lrange $core_entries $first $last]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -202,48 +140,33 @@ proc single_load {net} {
     return [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [lindex $loads 0] : ""}]
 }
 
-# The net that feeds the first flop: from the port through single-load buffers
+# The net that feeds the first flop: the port's, or the output of the
+# port's own input buffer. Buffers further in were placed for the old chain
+# and go with it.
 proc head_net {chain} {
     set net [port_net "scan_in\[$chain\]"]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set load [single_load $net]
-        if {$load eq "" || ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$load getInst] findITerm Y] getNet]
+    set load [single_load $net]
+    if {$load ne "" && [string match "input*" [[$load getInst] getName]]} {
+        return [[[$load getInst] findITerm Y] getNet]
     }
-    utl::error FLW 942 "scan_in\[$chain\] passes more than 16 buffers"
+    return $net
 }
 
-# The pin that the last flop drives towards the port: the port itself, or
-# the first of the single-load buffers in front of it
+# The pin that the last flop drives: the port, or the input of the port's
+# own output buffer. Buffers further in were placed for the old chain and
+# go with it; a long wire to the new last flop is repaired afterwards.
 proc tail_sink {chain} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set net [$bterm getNet]
-    set sink $bterm
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match "output*" [[$iterm getInst] getName]]} {
+            set input [[$iterm getInst] findITerm A]
+            if {[single_load [$input getNet]] eq $input} {
+                return $input
             }
         }
-        if {$driver eq ""} {
-            utl::error FLW 943 "scan_out\[$chain\] has no driver"
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            return $sink
-        }
-        set input [$inst findITerm A]
-        if {[single_load [$input getNet]] ne $input} {
-            return $sink
-        }
-        set sink $input
-        set net [$input getNet]
     }
-    utl::error FLW 944 "scan_out\[$chain\] passes more than 16 buffers"
+    return $bterm
 }
 
 set heads [dict create]
