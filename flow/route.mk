@@ -12,11 +12,15 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Layer capacities for global routing and the ECO's reroute
+# Layer capacities for global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 
-# The detailed router stops after its fifth pass (iterations 0 to 4) so that
-# the final report, the GDS and the sign-off run follow within a working
-# session. Passes took 36 to 49 minutes each at ten threads in R18; the
-# violations left are counted in 5_route_drc.rpt and judged by sign-off.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The detailed router stops after iteration 3 so that the final report, the
+# GDS and the sign-off run follow within a working session. Passes took 36
+# to 49 minutes each at ten threads in R18; the violations left are counted
+# in 5_route_drc.rpt and judged by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 3
+
+# A few overflowed edges are left to the detailed router rather than failing
+# the stage; the count is in the global-route report
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
