@@ -336,7 +336,8 @@ stripe-buffer word         A read in S1 and a write-back in W in one cycle canno
                            occur. S0 holds the reading item for a cycle, and the read then
                            returns the written value.
 old-data buffer            An UPDATE seed whose write would meet a completing UPDATE's read
-                           is held at S0 for a cycle.
+                           is held at S0 until the read has passed, for one cycle at 64
+                           lanes and up to two at 32 lanes.
 response port              The port register loads only while it is empty. A queued
                            rebuild response is loaded first. Others leave in the order in
                            which they completed, and wait while a rebuild result is on its

@@ -553,12 +553,13 @@ cycle:
   both items are of the same beat (section 5.6).
 - X is an UPDATE seed and the item in S2 is a completing normal UPDATE, since
   the old-data write of X and the old-data read of that item would fall in the
-  same cycle.
+  same cycle. At 32 lanes the first beat of the seed also waits while that item
+  is in S1, because the second beat would meet the read one cycle later.
 - Any reservation of X is missing.
 
 Because S0 chooses again, a rebuild return that arrives during a stall is
-taken first. The second beat of a line at 32 lanes is the exception. It holds
-S0 through its stalls, since no other item may come between the two beats.
+taken first. The second beat of a line at 32 lanes holds S0, since no other
+item may come between the two beats, and it never stalls (section 9.3).
 
 5.5 Rebuild contexts
 --------------------
@@ -875,23 +876,28 @@ nine cycles, the limit. The cases are listed below.
   holds at most one line. A rebuild line that became valid in cycle 0, while
   S0 was held by the second beat of a request line, takes S0 in cycles 1
   and 2, so the last line follows two cycles late and the latency is nine.
-- At 32 lanes a return in the other entry whose first beat S0 took in cycle 0
-  holds S0 for its second beat. That beat can stall once behind a write-back
-  of the same beat (section 5.4) and then takes S0 once more in cycle 2, which
-  also gives nine. It cannot stall twice, since two second beats never enter
-  S0 in adjacent cycles.
+- At 32 lanes a second beat never stalls, so a return in the other entry
+  whose first beat S0 took in cycle 0 takes S0 for its second beat in
+  cycle 1, and the last line follows in cycles 2 and 3, which gives eight.
+  An UPDATE seed's first beat waits for the old-data read in S1 as well as
+  in S2 (section 5.4), so the seed's second beat never meets that read. A
+  second beat needs a stripe-buffer read exactly when its first beat does.
+  A beat 1 that writes back in S4 entered S0 in the cycle after its beat 0,
+  unless it had itself stalled, and that beat 0 also wrote back and would
+  have held the first beat one cycle earlier. A second beat could therefore
+  stall behind a write-back only after an earlier such stall, so none
+  occurs.
 
-The bench measured at most nine at 32 lanes, reached in 13 of 98 random seeds.
-One case at 32 lanes exceeds the limit and is open. The second beat of an
-UPDATE seed stalls when the completing beat of a normal UPDATE, which reads
-the old-data buffer, is in S2. When this stall falls in cycle 0 while a
-rebuild line waits in the other entry, the seed's second beat takes S0 in
-cycle 1, the rebuild line in cycles 2 and 3, and the last line follows, which
-gives ten. The directed run ``rebuild_stall`` (``tests/run_rebuild_stall.sh``)
-builds this case and measures ten cycles when the rebuild's last two returns
-come two idle cycles after the UPDATE's completing return and the seed is
-taken within one cycle of it. The run fails, and the miss stands in
-``signoff/pending``.
+The bench measured at most nine at 32 lanes, reached in 15 of 98 random seeds.
+If the second beat of an UPDATE seed stalled behind the old-data read of a
+completing normal UPDATE in S2 in cycle 0, it would hold S0 ahead of a rebuild
+line in the other entry. That line would take S0 in cycles 2 and 3, and the
+latency would be ten. Because the seed's first beat waits while the read is in
+S1, S0 takes the rebuild line in cycles 0 and 1 instead. The directed run
+``rebuild_stall`` (``tests/run_rebuild_stall.sh``) builds this case, with the
+UPDATE sent from three cycles before to three cycles after the completing
+return and the rebuild's last two returns one to three idle cycles after that
+return. It measures at most eight cycles.
 
 10 Physical budgets
 ===================

@@ -513,6 +513,7 @@ module dumaguete_tracker
   logic                 line_retire_parity;
   logic                 rebuild_admission;
   logic                 admission_finishes;
+  logic                 odb_read_ahead;
 
   assign continuation      = head_continues;
   assign line_last         = (write_count == 3'd5);
@@ -535,6 +536,16 @@ module dumaguete_tracker
   assign request_forward_wb  = !request_seed & !request_same_one & !request_same_two & request_same_three;
   assign request_read        = !request_seed & !request_same_one & !request_same_two & !request_same_three;
 
+  // Old-data read of a completing UPDATE ahead of a seed
+  if (BEATS == 1) begin : gen_one_beat_odb
+    assign odb_read_ahead = s2_odb_read;
+  end else begin : gen_two_beat_odb
+    // The first beat of a seed also waits while the read is in S1, since
+    // its second beat would meet the read in the next cycle. A second beat
+    // then never stalls.
+    assign odb_read_ahead = s2_odb_read | (s1_complete & s1_odb_read);
+  end
+
   assign admission_ok = configured
                       & !map_busy
                       & head_info_valid
@@ -546,7 +557,7 @@ module dumaguete_tracker
                       & (!head_parity_group | parity_group_ok)
                       & (!admission_finishes | other_available)
                       & (!rebuild_admission | (context_free & !coef_busy))
-                      & !(head_odb_write & s2_odb_read);
+                      & !(head_odb_write & odb_read_ahead);
 
   assign continuation_ok = credits_cover(line_need, 8'd0, credit_one, credit_two)
                          & (!line_data | (data_group_ok & data_entry_ok))
@@ -576,7 +587,7 @@ module dumaguete_tracker
 
   // The two sources are decided apart, so that the effects of a request do
   // not wait for the slot lookups of the returns
-  assign request_go = locked ? (!(lock_odb_write & s2_odb_read) & !(request_read & s4_collides))
+  assign request_go = locked ? !(request_read & s4_collides)
                              : (continuation ? continuation_ok : admission_ok);
   assign return_go  = locked ? !(|(chosen & return_read) & s4_collides)
                              : |(chosen & return_ok);
@@ -693,7 +704,7 @@ module dumaguete_tracker
                         & !same_line(s1_acc, s1_slot, s1_beat, lock_slot, 1'b1)
                         & !same_line(s2_acc, s2_slot, s2_beat, lock_slot, 1'b1)
                         & !same_line(s3_acc, s3_slot, s3_beat, lock_slot, 1'b1);
-  assign locked_advance = lock_request & !(lock_odb_write & s2_odb_read) & !(locked_read & s4_writes_back & s4_beat);
+  assign locked_advance = lock_request & !(locked_read & s4_writes_back & s4_beat);
 
   if (BEATS == 1) begin : gen_one_beat_advance
     assign open_line_advance = continuation_ok;

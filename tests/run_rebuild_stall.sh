@@ -7,7 +7,8 @@ set -euo pipefail
 
 # The sign-off bench holds at most twelve runs, and every run must pass for
 # its mutants, so this directed run of the bench is kept outside it. It
-# fails while the case of specification section 9.3 takes ten cycles.
+# fails when the case of specification section 9.3 takes more than nine
+# cycles.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${REBUILD_STALL_BUILD:-$root/build/rebuild_stall}
