@@ -17,7 +17,10 @@ registers in the south band.
 
 RTL freeze is declared at commit 8092f71. Its netlist (84,130 cells) fixes the outline at 52% utilization and 4:1:
 a die of 434.106 x 108.270 um (47,001 um2), derived in section 10.1 of the specification. Later RTL changes
-need a reason from a report, a review or a failing test.
+need a reason from a report, a review or a failing test. Two have been made: commit 0f87582 keeps the egress
+queue's own flops, for the sign-off netlist-to-RTL check that left 58 registers unpaired, and commit 2f90ce6
+holds an UPDATE seed's first beat while a completing UPDATE's old-data read is in S1, for the directed run
+`rebuild_stall`, which measured ten cycles against the limit of nine.
 
 ## Targets and measured results
 
@@ -38,7 +41,7 @@ can judge the global-route database were run (R19). Each figure below names the 
 | cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed with the R08 layout, 109,445 after its clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 8092f71, `signoff --only bench` |
-| rebuild latency | at most 9 cycles | 8 worst over the bench's runs (8092f71), 9 worst over random seeds 3 to 30 outside the bench list (699d5f3) | 8092f71, `signoff --only bench` |
+| rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 1 to 100 (15 of 98 seeds with rebuilds), 8 in the directed run `rebuild_stall` (10 before the tracker change) | 2f90ce6, `signoff --only bench`, `tests/run_rebuild_stall.sh` |
 | utilization | 52% at the start, 4:1 outline | 52.00% at floorplan, die 434.106 x 108.270 um (4.009:1) from 84,130 cells; 57.65% after the clock tree | 8092f71, R14; 9f3c1eb, R12 |
 | SLVT share | at most 32% of cells | 0.65% after the clock-tree repair | 9f3c1eb, R12, `layout_checks.py` |
 | scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree databases of R09 and R12 | 5447c3b, R09; 9f3c1eb, R12; `tests/run_scan_shift.sh` |
@@ -62,7 +65,7 @@ Verilog 13, Python 3 with pytest, and rumur for the Murphi models (`apt-get inst
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes; `eco` is the scripted timing ECO on the routed database (`flow/scripts/eco.tcl`) |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes; `eco` extracts the routed database and reports setup and hold at both corners (`flow/scripts/eco.tcl`); it does not repair (open items) |
 | `make model` | both Murphi models (about two minutes) |
 | `make bench`, `make xprop` | the testbench through `signoff`, the four-state simulation in Icarus |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the Murphi models, the four-state simulation, the directed rebuild-latency run (`tests/run_rebuild_stall.sh`), the floorplan and scan check, the scan shift simulation (`tests/run_scan_shift.sh`), the layout checks (`flow/scripts/layout_checks.py`) and `signoff run`; it fails if any of them fails |
@@ -102,11 +105,10 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   frozen outline); the floorplan script now keeps the frozen outline.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
-- Rebuild latency at 32 lanes: an UPDATE seed's second beat that stalls behind a completing UPDATE's old-data read
-  in the cycle of a rebuild's last return puts the rebuild at ten cycles, one over the limit. The directed run
-  `rebuild_stall` (`tests/run_rebuild_stall.sh`, part of `make signoff`) measures ten and fails; the miss is in
-  `signoff/pending` (specification section 9.3). It is kept outside the sign-off bench, which holds at most twelve
-  runs and needs every run to pass for its mutants. The RTL is unchanged so far.
+- The directed run `rebuild_stall` (`tests/run_rebuild_stall.sh`, part of `make signoff`) is kept outside the
+  sign-off bench, which holds at most twelve runs and needs every run to pass for its mutants. Since commit 2f90ce6
+  a second beat at 32 lanes never stalls, so the write-back interlocks on second beats in S0 can no longer fire;
+  they are kept as interlocks, and mutants of them cannot be killed.
 - One mutant survivor (a copy of the rebuild-coming flag in one 64-bit group of the response register) changes
   `rsp_data` only while `rsp_valid` is low; the bench does not check data without valid.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
