@@ -87,22 +87,24 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 
 ## Open items
 
-- Clock tree (runs R09 and R12): skew 113.2 ps and insertion 627 ps against the targets of 60 ps and 400 ps, hold
-  on the scan shift paths not repaired to the margin, and clock-pin slews up to 142 ps at the slow corner.
-- Detailed routing does not converge within a session (run R18): the pins of 111,878 cells, 17,310 of them hold
-  buffers and delay cells, crowd M2 and M3, and the router needed 36 to 49 minutes an iteration at ten threads and
-  up to 42 GB. Holding back 0.5 of M2 and 0.4 of M3 in global routing cut the first iteration's violations only
-  from 56,244 to 45,713 (trial in R18). Next: order the scan chains by clock arrival so that the shift paths need
-  fewer of the 13,477 hold buffers, and hold back more of the lower layers. The ECO stage (`flow/scripts/eco.tcl`), the final report, the GDS,
-  the hand-off views (`make handoff`), the layout checks on the final layout and the whole sign-off run in both
-  modes are untested until then.
+- Clock tree (runs R09, R12 and R17): insertion and skew above the targets of 400 ps and 60 ps (481.1 ps and
+  98.3 ps in R17), and clock-pin slews up to 142 ps at the slow corner.
+- Scan chains are stitched again after the clock tree by whole clock-tree leaves (run R20,
+  `flow/scripts/scan_restitch.tcl`). The clock-tree stage's hold repair then needed 1,111 buffers (R21) instead of
+  13,459 (R18), with setup closed. Repair after global routing still finds about 3,300 hold endpoints, from the
+  difference between placement and global-route parasitics on the clock tree.
+- Detailed routing has not yet converged. R18's router needed 36 to 49 minutes an iteration at ten threads and up
+  to 42 GB. Since then the lower layers carry less in global routing (0.50 of M2 and 0.40 of M3 held back) and the
+  design has about 14,000 fewer cells.
+- The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database and reports setup and hold; it does not
+  repair. A repair with rerouting, tried on a small test design routed by the same flow, left open nets in the
+  second detailed route (DRT-0206) with incremental or full global routing, and the resizer's setup moves failed
+  on nets outside their guides (RSZ-0074). Timing is therefore closed before routing.
 - `signoff/pending`: the sustained-workload goal of 1,000 lines per 1,000 cycles holds only at 64 lanes; the first
   synthesis chose 32 lanes, whose bar is 500 (measured 501). The clock insertion (481.1 ps) and skew (98.3 ps)
-  misses of run R17, and the directed rebuild-latency run below.
+  misses of run R17.
 - Clock pins: 361 of 19,264 have a slew above 60 ps at the slow corner (worst 136.6 ps, on leaves of gated
   registers), against the sign-off clocks check's 60 ps at typical (R17).
-- The run of R18 took the outline from the netlist after freeze (433.404 x 108.270 um, 0.702 um narrower than the
-  frozen outline); the floorplan script now keeps the frozen outline.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
 - The directed run `rebuild_stall` (`tests/run_rebuild_stall.sh`, part of `make signoff`) is kept outside the
