@@ -1,0 +1,96 @@
+=============================================
+R21 Scan chains by leaf bands, routing
+=============================================
+
+Run: ``make route NUM_CORES=10`` in the clean clone of R20 at commit
+96ec35f, from R20's placement (its inputs unchanged). The clock tree was
+built again with the re-stitch by leaf bands, and global routing kept the
+whole capacity of M4 and M6.
+
+Clock tree
+==========
+
+The re-stitch put 17,102 of the 19,226 scan neighbours on one leaf, at
+84.0 mm between neighbours. After it, the wire and slew repair fixed 23 nets
+with 43 buffers, setup repair closed setup, and hold repair to the 10 ps
+margin inserted 1,111 buffers.
+
+=========================  ===========  ===========  ===========
+Item                       R18          R20          R21
+=========================  ===========  ===========  ===========
+scan order                 bands        tree walk    leaf bands
+neighbours on one leaf     5,409        17,130       17,102
+hold buffers after CTS     13,459       6,171        1,111
+setup after CTS repair     +0.036 ps    -81.2 ps     0.0 ps
+=========================  ===========  ===========  ===========
+
+The scan shift simulation (``tests/run_scan_shift.sh``) passed on the
+clock-tree database: 32 chains, 154 and 616 or 617 flops, 1,234 bits each,
+no mismatch.
+
+Global routing
+==============
+
+With 0.50 of M2 and 0.40 of M3 held back, 0.10 of M5 and M7 and none of M4
+and M6, the router came down from 88 overflowed edges after 5 extra
+iterations to 42, 30, 22, 30 and 1 after 30, and the stage went on with the
+last edge (``-allow_congestion``). Its own report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              614571        266751           43.40%             0 /  0 /  0
+   M3              980568        426899           43.54%             0 /  0 /  0
+   M4             1335661        576904           43.19%             0 /  0 /  0
+   M5             1190914        319336           26.81%             1 /  0 /  1
+   M6             1246240        298506           23.95%             0 /  0 /  0
+   M7             1127244         58808            5.22%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1323861 um
+
+The repair with global-route parasitics fixed 72 slew violations (114
+buffers) and 3,566 setup endpoints (WNS +0.162 ps). It then found 3,334
+hold endpoints, against none left after the clock tree at placement
+parasitics. The hold repair took about 50 minutes.
+
+With placement parasitics the same database has no hold miss (worst +6.2
+ps at FF, TNS 0, a session of its own), so the 43 ps that the repair could
+not close rest on the global-route estimate of the clock nets. The extracted
+figures of the routed database decide.
+
+Detailed routing
+================
+
+The route stage was stopped when global routing had written its database,
+and the detailed route was run again by the flow's own command with
+``NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=1`` on the command line, two
+passes, so that the final stage could follow within the session. The first
+pass, against R18's:
+
+=================  ===========  ===========
+Item               R18          R21
+=================  ===========  ===========
+cells              111,878      97,619
+threads            10           12
+time               36 min       28 min
+peak memory        37.6 GB      38.0 GB
+violations         56,244       54,224
+M2                 28,408       20,743
+M3                 13,157       10,456
+M4                  9,661       14,701
+=================  ===========  ===========
+
+The router's table after the first pass:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1607      0   1093      0    117      0     81      0
+   EOL                  0   1600      0    531      0    971      0    205      0     74      0     11
+   Metal Spacing      146    936      0   2862      0   3162      0    914      0    561      0     32
+   Recheck             21   5731      0   4064      0   1292      0    365      0    117      0     38
+   Short                0   2986    128   1094     49   3689    100    824     12    340     19     48
+   eolKeepOut           0   9489      0   1904      0   5586      0   1144      0    225      0     53
+
+Fewer cells and less of M2 and M3 in the guides moved the violations from
+M2 and M3 to M4, which now carries its whole capacity in global routing; the
+total hardly changed.
