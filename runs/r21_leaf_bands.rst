@@ -94,3 +94,47 @@ The router's table after the first pass:
 Fewer cells and less of M2 and M3 in the guides moved the violations from
 M2 and M3 to M4, which now carries its whole capacity in global routing; the
 total hardly changed.
+
+The second pass took 45 minutes and left 16,082 violations (R18: 15,986),
+with the memory peak at 43.5 GB of 47 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    572      0    364      0     51      0     39      0
+   EOL                  0    481      0    229      0    487      0     95      0     32      0      9
+   Metal Spacing       86    282      0   1626      0    976      0    214      0    339      0     13
+   Recheck             19    622      0    447      0     58      0      2      0      1      0      1
+   Short                0    756     48    576      9   1005     21    159      9    164      7     15
+   eolKeepOut           0   2271      0    853      0   2458      0    500      0    145      0     40
+
+The router's report gives the place of each violation. About 10,000 of the
+16,082 lie in one area north-east of the old-data pair, x from 240 to 300 um
+and y from 60 to 100 um (counts in bins of 20 by 10 um):
+
+.. code-block:: text
+
+      y \ x   200   220   240   260   280   300
+       90      37    27   280  1056   279    86
+       80      43    22   506  2647   467    60
+       70      53    10    24  2353   909    51
+       60      57    12     1   332   305    28
+
+Elsewhere the counts are 0 to about 200 a bin. The cells between x = 255
+and 300 um and y = 60 and 100 um fill 64% of the area (1,152 um2), against
+about 50% in two other regions of the same size. They are mostly the
+tracker's (557 um2 under ``u_tracker`` and most of the 443 um2 of flattened
+logic), with about 250 clock buffers of the tracker's gated slot clocks. The
+global router's last overflowed edges were in the same column, on the same
+nets.
+
+Result and follow-up
+====================
+
+Two passes do not route the design. Most of what is left sits in the
+tracker, which placement packs at its target density of 0.62 while the
+rest of the core stays near 50%. The next placement lowers the tracker's
+density: padding for its cells, or a lower target for the whole core, whose
+standard cells (15,894 um2 after routing) fill about 45% of the area outside
+the macros. That is judged at
+global routing and in the first detailed pass before a full route.

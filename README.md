@@ -33,11 +33,11 @@ can judge the global-route database were run (R19). Each figure below names the 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS 0.0 ps, TNS 0 with the macro pairs (R14's layout: -143.4 ps) | b7df978, runs/r15_pair_floorplan.rst |
-| core clock at SS after the clock tree | 833 ps | WNS +0.04 ps (flow session, placement parasitics) | d1b9163, runs/r17_clock_tree_pairs.rst |
-| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | the flow's repair (13,459 BUFx2) leaves 1,116 scan inputs short, worst -42.5 ps; one HB4 delay cell each before routing closes them (-0.02 ps after legalization, setup +0.06 ps) | d1b9163, R17 |
+| core clock at SS after the clock tree | 833 ps | WNS 0.0 ps, TNS 0 after the scan re-stitch by leaf bands (flow session, placement parasitics); +0.162 ps after the repair with global-route parasitics | 96ec35f, runs/r21_leaf_bands.rst |
+| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | closed to the 10 ps margin with 1,111 hold buffers (R18: 13,459 and 1,385 delay cells), the scan chains re-stitched by leaf bands; the repair with global-route parasitics then stopped at -43.1 ps (RSZ-0064) where placement parasitics give +6.2 ps | 96ec35f, runs/r21_leaf_bands.rst |
 | clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 383 to 481 ps, skew 98.3 ps (missed, `signoff/pending`) | d1b9163, R17, `layout_checks.py` |
 | clock-pin slew | 60 ps at typical (sign-off clocks check) | 136.6 ps worst at the slow corner, 361 of 19,264 pins above 60 ps (not yet judged at typical) | d1b9163, R17 |
-| global routing | no overflow | none, after seven extra iterations, with each buffer's two halves facing each other (1,634 at placement against 57,055 before, design review R21) and 0.10 of M4 to M7 held back | 0e3c65b, R17; b7df978, runs/r15_pair_floorplan.rst |
+| global routing | no overflow | one overflowed edge on M5 after 30 extra iterations with 0.50 of M2 and 0.40 of M3 held back (R18: none with 0.20); left to the detailed router | 96ec35f, runs/r21_leaf_bands.rst |
 | cells after synthesis | at most 104,000 (2 x 52,000) | 83,661 (91,248 placed with the R08 layout, 109,445 after its clock tree and repair) | 96b083d, R08; R09 |
 | `LANES` | 32 or 64, nearest 52,000 cells | 32 (64: 105,448 cells, 32: 89,231) | 8e74673, runs/r01_first_synthesis.rst |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes; sign-off goal 1,000: open) | 8092f71, `signoff --only bench` |
