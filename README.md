@@ -8,12 +8,12 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 at 1.2 GHz (833 ps at the slow corner) with full scan. The design is described in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, and what chip integration must provide in `doc/integration.rst`.
 
-![Global-route database of dumaguete_ec, cells coloured by unit](runs/layout.png)
+![Final layout of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The global-route database of run R18: the six 64x256 macros in one row across the middle, each buffer's low
-and high halves facing each other across a pair channel (P in the west, old data at the centre, Q in the east),
-the fault table at the west edge, the tracker (dark blue) in the north band over the centre, command and return
-registers in the south band.
+The final layout of run R21 (detailed routing stopped after two passes): the six 64x256 macros in one row across
+the middle, each buffer's low and high halves facing each other across a pair channel (P in the west, old data at
+the centre, Q in the east), the fault table at the west edge, the tracker (dark blue) in the north band east of
+the centre, where most of the routing violations are, and command and return registers in the south band.
 
 RTL freeze is declared at commit 8092f71. Its netlist (84,130 cells) fixes the outline at 52% utilization and 4:1:
 a die of 434.106 x 108.270 um (47,001 um2), derived in section 10.1 of the specification. Later RTL changes
