@@ -128,6 +128,42 @@ logic), with about 250 clock buffers of the tracker's gated slot clocks. The
 global router's last overflowed edges were in the same column, on the same
 nets.
 
+Final stage and checks
+======================
+
+After the two passes, the fill cells, the ECO report (``flow/scripts/eco.tcl``),
+the final report and the GDS were made by the flow's own commands, and the
+checks of ``make signoff`` were run on ``6_final.odb`` by the commands of that
+target. The extracted layout, with its 16,082 routing violations:
+
+==================================  ======================================
+Item                                R21 final layout
+==================================  ======================================
+setup, func, SS                     -118.3 ps, 938 of 40,283 endpoints,
+                                    TNS -21.9 ns (tracker head match into
+                                    the ingress, parity queue port data)
+hold, func, FF                      -47.6 ps, 107 endpoints (product
+                                    register into the accumulator's
+                                    group flag)
+core_clk insertion, skew at SS      368.5 to 575.3 ps, 206.7 ps
+                                    (``layout_checks.py``)
+utilization                         56.93%; rows 48.05%
+scan shift simulation               passes, 32 chains
+hand-off views                      Liberty for both corners and
+                                    abstract LEF written
+==================================  ======================================
+
+The sign-off run (``signoff run --record``) passed lock, size, placement,
+structure, grid, design, crossings, equivalence, bench, coverage, macros,
+power, parasitics, corners, gate-level simulation and IR drop. It failed:
+
+- lvs: 451 shorts, the routing violations that the two passes left.
+- electrical: slews above 320 ps on 468 pins at SS, and 20 ``scan_out``
+  ports driven by a flop with no buffer between, since the re-stitch
+  connects the last flop to the port when the old chain had no port buffer
+  of its own.
+- slack: setup and hold as in the table.
+
 Result and follow-up
 ====================
 

@@ -24,11 +24,12 @@ holds an UPDATE seed's first beat while a completing UPDATE's old-data read is i
 
 ## Targets and measured results
 
-The design is not signed off. The first full pass (run R18, `make signoff` in a clean clone) placed the design,
-built the clock tree, closed hold and routed it globally without overflow, but detailed routing was stopped in its
-third iteration with about 14,000 violations, mostly on M2 and M3, since it would not converge within the session.
-No routed database, GDS or hand-off view exists yet, and the whole sign-off run has not been made; the checks that
-can judge the global-route database were run (R19). Each figure below names the commit and the run that gave it.
+The design is not signed off. Run R21 (commit 96ec35f, before the tracker change of 2f90ce6) took the design
+through the clock tree, global routing, two detailed-routing passes, the final report, the GDS and the hand-off
+views, and the sign-off run judged that layout. Detailed routing stopped with 16,082 violations, most of them in
+the tracker, so LVS finds shorts and the timing is that of a layout still to be routed. Its route and final
+stages were run by the flow's commands with two passes at twelve threads, not by one `make signoff`; the run
+that fulfils that from a clean checkout is still to come. Each figure below names the commit and the run that gave it.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -44,15 +45,15 @@ can judge the global-route database were run (R19). Each figure below names the 
 | rebuild latency | at most 9 cycles | 8 worst over the bench's runs, 9 worst over random seeds 1 to 100 (15 of 98 seeds with rebuilds), 8 in the directed run `rebuild_stall` (10 before the tracker change) | 2f90ce6, `signoff --only bench`, `tests/run_rebuild_stall.sh` |
 | utilization | 52% at the start, 4:1 outline | 52.00% at floorplan, die 434.106 x 108.270 um (4.009:1) from 84,130 cells; 57.65% after the clock tree | 8092f71, R14; 9f3c1eb, R12 |
 | SLVT share | at most 32% of cells | 0.65% after the clock-tree repair | 9f3c1eb, R12, `layout_checks.py` |
-| scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree databases of R09 and R12 | 5447c3b, R09; 9f3c1eb, R12; `tests/run_scan_shift.sh` |
+| scan | full scan, chains of one clock | 32 chains, chain 0 on fabric_clk (154 flops), 31 of 616 on core_clk; the shift simulation passes through all 32 on the clock-tree databases of R09, R12 and R21 and on the final layout of R21 | 5447c3b, R09; 9f3c1eb, R12; 96ec35f, R21; `tests/run_scan_shift.sh` |
 | line and branch coverage | 90% | 100% of 1,154 lines, 100% of 446 branches | 8092f71, `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; survivors analysed in `runs/r05_synthesis_view.rst` and `runs/r08_place_32.rst` | 8092f71, `signoff --only mutants` |
 | Murphi models | pass | both pass (1,924,659 and 1,137,726 states) | a45574e, `make model` |
 | size, structure, equivalence, gate-level simulation | sign-off checks | pass on the global-route netlist (83,822 cells synthesized) | 0e3c65b, R19 |
 | netlist against RTL | sign-off check | passes on the global-route netlist (7 of 7) once the egress originals keep their own flops; it failed before with 58 registers unpaired | 0e3c65b, R19; 0f87582, runs/r16_rtl_check.rst |
-| detailed routing | no violation | 56,244 violations after the first iteration, 15,986 after the second; stopped in the third (14,215 at 60%) | 0e3c65b, runs/r18_first_full_pass.rst |
+| detailed routing | no violation | 16,082 violations after two passes (54,224 after the first), about 10,000 of them in the tracker north-east of the old-data pair, where cells fill 64% of the area against about 50% elsewhere | 96ec35f, runs/r21_leaf_bands.rst |
 | sign-off checks on the global-route database | sign-off | placement, size, structure, macros, equivalence, gate-level simulation and netlist against RTL pass; crossings (a chain ending on a synchronizer's first stage) and grid (34,728 open supply pins of late cells) fail, both fixed in the scripts since | 0e3c65b, runs/r19_signoff_global_route.rst; e3663aa, afcd13c |
-| IR drop, DRC, LVS, power, timing with parasitics | sign-off limits | not run: no routed database | |
+| sign-off on the final layout | sign-off | lock, size, placement, structure, grid, design, crossings, equivalence, bench, coverage, macros, power, parasitics, corners, gate-level simulation and IR drop pass; lvs (451 shorts), electrical (468 slews over 320 ps, 20 unbuffered `scan_out` ports) and slack (setup -118.3 ps, hold -47.6 ps at FF) fail | 96ec35f, runs/r21_leaf_bands.rst |
 
 ## Tools
 
@@ -93,9 +94,15 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   `flow/scripts/scan_restitch.tcl`). The clock-tree stage's hold repair then needed 1,111 buffers (R21) instead of
   13,459 (R18), with setup closed. Repair after global routing still finds about 3,300 hold endpoints, from the
   difference between placement and global-route parasitics on the clock tree.
-- Detailed routing has not yet converged. R18's router needed 36 to 49 minutes an iteration at ten threads and up
-  to 42 GB. Since then the lower layers carry less in global routing (0.50 of M2 and 0.40 of M3 held back) and the
-  design has about 14,000 fewer cells.
+- Detailed routing has not yet converged. After two passes (R21, 28 and 45 minutes at twelve threads, up to
+  43.5 GB) about 10,000 of the 16,082 violations lie in the tracker north-east of the old-data pair, which
+  placement packs to 64% against about 50% elsewhere. Next: a lower placement density for the tracker, judged at
+  global routing and the first detailed pass.
+- The re-stitch connects the last flop of 20 chains to `scan_out` without a port buffer (sign-off electrical
+  check, R21); the port's own buffer is kept only where the old chain had one.
+- One hold path, from the product register into the accumulator's group flag, stays at -47.6 ps at FF on the
+  final layout; the repair after global routing could not close it either, and took 77 minutes over 3,334 hold
+  endpoints that placement parasitics had left closed.
 - The ECO stage (`flow/scripts/eco.tcl`) extracts the routed database and reports setup and hold; it does not
   repair. A repair with rerouting, tried on a small test design routed by the same flow, left open nets in the
   second detailed route (DRT-0206) with incremental or full global routing, and the resizer's setup moves failed
