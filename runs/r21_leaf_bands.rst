@@ -154,15 +154,22 @@ hand-off views                      Liberty for both corners and
 ==================================  ======================================
 
 The sign-off run (``signoff run --record``) passed lock, size, placement,
-structure, grid, design, crossings, equivalence, bench, coverage, macros,
-power, parasitics, corners, gate-level simulation and IR drop. It failed:
+structure, grid, design, crossings, equivalence, bench, coverage, mutants,
+macros, power, parasitics, corners, gate-level simulation, IR drop and rtl.
+It failed:
 
 - lvs: 451 shorts, the routing violations that the two passes left.
+- drc and routing: 18 of 21 and 37 of 41 items, from the same violations,
+  for example 372 M4 bends and 446 M4 spacings around (267, 79) um in the
+  tracker.
 - electrical: slews above 320 ps on 468 pins at SS, and 20 ``scan_out``
   ports driven by a flop with no buffer between, since the re-stitch
   connects the last flop to the port when the old chain had no port buffer
   of its own.
 - slack: setup and hold as in the table.
+
+The clocks, constraint and remaining checks of the run had not ended when
+this record was written.
 
 Result and follow-up
 ====================
