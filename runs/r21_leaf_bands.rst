@@ -168,8 +168,20 @@ It failed:
   of its own.
 - slack: setup and hold as in the table.
 
-The clocks, constraint and remaining checks of the run had not ended when
-this record was written.
+- clocks: port-register skew 103.4 ps at SS against 41.65 ps (1,214 of
+  4,672 port registers over), and clock-pin slews up to 161.2 ps at TT
+  against 60 ps (495 of 19,264 pins).
+
+Exceptions, constrained and sdc passed, goals stayed open on the workload
+row of ``signoff/pending``, and the verdict was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dumaguete_ec (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 42 minutes and wrote ``runs/signoff.csv``. Its failures are not
+yet rows of ``signoff/pending``, since the route is unfinished and the next
+one changes them.
 
 Result and follow-up
 ====================

@@ -53,7 +53,7 @@ that fulfils that from a clean checkout is still to come. Each figure below name
 | netlist against RTL | sign-off check | passes on the global-route netlist (7 of 7) once the egress originals keep their own flops; it failed before with 58 registers unpaired | 0e3c65b, R19; 0f87582, runs/r16_rtl_check.rst |
 | detailed routing | no violation | 16,082 violations after two passes (54,224 after the first), about 10,000 of them in the tracker north-east of the old-data pair, where cells fill 64% of the area against about 50% elsewhere | 96ec35f, runs/r21_leaf_bands.rst |
 | sign-off checks on the global-route database | sign-off | placement, size, structure, macros, equivalence, gate-level simulation and netlist against RTL pass; crossings (a chain ending on a synchronizer's first stage) and grid (34,728 open supply pins of late cells) fail, both fixed in the scripts since | 0e3c65b, runs/r19_signoff_global_route.rst; e3663aa, afcd13c |
-| sign-off on the final layout | sign-off | lock, size, placement, structure, grid, design, crossings, equivalence, bench, coverage, mutants, macros, power, parasitics, corners, gate-level simulation, IR drop and rtl pass; drc and routing (the violations left in the tracker), lvs (451 shorts), electrical (468 slews over 320 ps, 20 unbuffered `scan_out` ports) and slack (setup -118.3 ps, hold -47.6 ps at FF) fail; the clocks and constraint checks had not ended when this table was written | 96ec35f, runs/r21_leaf_bands.rst |
+| sign-off on the final layout | sign-off | lock, size, placement, structure, grid, design, crossings, equivalence, bench, coverage, mutants, macros, power, parasitics, corners, gate-level simulation, IR drop and rtl pass; drc and routing (the violations left in the tracker), lvs (451 shorts), electrical (468 slews over 320 ps, 20 unbuffered `scan_out` ports) slack (setup -118.3 ps, hold -47.6 ps at FF) and clocks (port-register skew 103.4 ps against 41.65 ps, clock-pin slew 161.2 ps at TT) fail; exceptions, constrained and sdc pass; verdict SIGNOFF FAIL, figures in `runs/signoff.csv` | 96ec35f, runs/r21_leaf_bands.rst |
 
 ## Tools
 
