@@ -191,7 +191,9 @@ costs their shift path next to nothing. In plain band order most neighbours
 hung on different leaves, and about 13,500 of the 19,200 shift paths needed
 a hold buffer. A walk down the tree that ignored the bands (run R20) left
 the last flip-flops of eastern chains far from their ports and missed the
-scan port budgets by up to 88 ps. No chain ends on a synchronizer's first
+scan port budgets by up to 88 ps. Each ``scan_out`` port is driven by a
+buffer of its own, which the re-stitch adds beside the port where the old
+chain had none. No chain ends on a synchronizer's first
 stage. That stage is known by its source in the other domain or, since its
 synchronous reset puts a gate in front of D, by its name (``stage_first``).
 

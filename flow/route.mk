@@ -15,11 +15,12 @@ export MAX_ROUTING_LAYER = M7
 # Layer capacities for global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
 
-# The detailed router stops after iteration 3 so that the final report, the
-# GDS and the sign-off run follow within a working session. Passes took 36
-# to 49 minutes each at ten threads in R18; the violations left are counted
-# in 5_route_drc.rpt and judged by sign-off.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed router stops after its second pass (iterations 0 and 1) so
+# that the final report, the GDS and the sign-off run follow within a
+# working session: in R21 the two passes took 28 and 45 minutes at twelve
+# threads (44.5 GB peak). The violations left are counted in
+# 5_route_drc.rpt and judged by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # A few overflowed edges are left to the detailed router rather than failing
 # the stage; the count is in the global-route report

@@ -152,21 +152,39 @@ proc head_net {chain} {
     return $net
 }
 
-# The pin that the last flop drives: the port, or the input of the port's
-# own output buffer. Buffers further in were placed for the old chain and
-# go with it; a long wire to the new last flop is repaired afterwards.
+# The pin that the last flop drives: the input of the port's own output
+# buffer, whatever else the old last flop drove. Buffers further in were
+# placed for the old chain and go with it; a long wire to the new last flop
+# is repaired afterwards. A port without a buffer of its own gets one here:
+# in R21 twenty ports whose old last flop also drove logic were left on that
+# flop's net, and sign-off's electrical check failed them.
 proc tail_sink {chain} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match "output*" [[$iterm getInst] getName]]} {
-            set input [[$iterm getInst] findITerm A]
-            if {[single_load [$input getNet]] eq $input} {
-                return $input
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match "output*" [[$iterm getInst] getName]]} {
+                return [[$iterm getInst] findITerm A]
             }
         }
+        $bterm disconnect
+        remove_dead_driver $net
     }
-    return $bterm
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "output_scan_out_$chain"]
+    set output [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $output
+    $bterm connect $output
+    # Beside the port, inside the core; detailed placement legalizes it
+    set port [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$port xMin] + [$port xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$port yMin] + [$port yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Scan chain $chain: [$buffer getName] drives [$bterm getName]"
+    return [$buffer findITerm A]
 }
 
 set heads [dict create]
@@ -188,8 +206,10 @@ dict for {chain order} $chains {
         $si disconnect
     }
     set sink [dict get $tails $chain]
-    dict set old_nets [[$sink getNet] getName] 1
-    $sink disconnect
+    if {[$sink getNet] ne "NULL"} {
+        dict set old_nets [[$sink getNet] getName] 1
+        $sink disconnect
+    }
 }
 
 set same_leaf 0
