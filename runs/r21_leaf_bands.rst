@@ -13,14 +13,19 @@ Clock tree
 The re-stitch put 17,102 of the 19,226 scan neighbours on one leaf, at
 84.0 mm between neighbours. After it, the wire and slew repair fixed 23 nets
 with 43 buffers, setup repair closed setup, and hold repair to the 10 ps
-margin inserted 1,111 buffers.
+margin inserted, by the log (RSZ-0032), 1,111 buffers. Correction: the
+clock-tree database of R21 (``4_cts.odb``) holds 7,987 hold buffers
+(``BUFx2``, counted by instance name ``hold*``; the +2.4% of area in the
+repair's own table agrees with that count, not with 1,111). The figures of
+R18 and R20 below are the logs' counts and were not recounted in their
+databases, which no longer exist.
 
 =========================  ===========  ===========  ===========
 Item                       R18          R20          R21
 =========================  ===========  ===========  ===========
 scan order                 bands        tree walk    leaf bands
 neighbours on one leaf     5,409        17,130       17,102
-hold buffers after CTS     13,459       6,171        1,111
+hold buffers after CTS     13,459       6,171        7,987
 setup after CTS repair     +0.036 ps    -81.2 ps     0.0 ps
 =========================  ===========  ===========  ===========
 

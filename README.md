@@ -35,7 +35,7 @@ that fulfils that from a clean checkout is still to come. Each figure below name
 |---|---|---|---|
 | core clock at SS, placed, ideal clock | 833 ps, within about 5% at placement | WNS 0.0 ps, TNS 0 with the macro pairs (R14's layout: -143.4 ps) | b7df978, runs/r15_pair_floorplan.rst |
 | core clock at SS after the clock tree | 833 ps | WNS 0.0 ps, TNS 0 after the scan re-stitch by leaf bands (flow session, placement parasitics); +0.162 ps after the repair with global-route parasitics | 96ec35f, runs/r21_leaf_bands.rst |
-| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | closed to the 10 ps margin with 1,111 hold buffers (R18: 13,459 and 1,385 delay cells), the scan chains re-stitched by leaf bands; the repair with global-route parasitics then stopped at -43.1 ps (RSZ-0064) where placement parasitics give +6.2 ps | 96ec35f, runs/r21_leaf_bands.rst |
+| hold at SS and FF after the clock tree | 0 ps with 8 ps uncertainty | closed to the 10 ps margin with 7,987 hold buffers counted in the database (the log's RSZ-0032 says 1,111; R18's log: 13,459 and 1,385 delay cells), the scan chains re-stitched by leaf bands; the repair with global-route parasitics then stopped at -43.1 ps (RSZ-0064) where placement parasitics give +6.2 ps | 96ec35f, runs/r21_leaf_bands.rst |
 | clock insertion, skew (specification section 2.3) | 400 ps, 60 ps at SS | 383 to 481 ps, skew 98.3 ps (missed, `signoff/pending`) | d1b9163, R17, `layout_checks.py` |
 | clock-pin slew | 60 ps at typical (sign-off clocks check) | 136.6 ps worst at the slow corner, 361 of 19,264 pins above 60 ps (not yet judged at typical) | d1b9163, R17 |
 | global routing | no overflow | one overflowed edge on M5 after 30 extra iterations with 0.50 of M2 and 0.40 of M3 held back (R18: none with 0.20); left to the detailed router | 96ec35f, runs/r21_leaf_bands.rst |
@@ -91,8 +91,8 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 - Clock tree (runs R09, R12 and R17): insertion and skew above the targets of 400 ps and 60 ps (481.1 ps and
   98.3 ps in R17), and clock-pin slews up to 142 ps at the slow corner.
 - Scan chains are stitched again after the clock tree by whole clock-tree leaves (run R20,
-  `flow/scripts/scan_restitch.tcl`). The clock-tree stage's hold repair then needed 1,111 buffers (R21) instead of
-  13,459 (R18), with setup closed. Repair after global routing still finds about 3,300 hold endpoints, from the
+  `flow/scripts/scan_restitch.tcl`). The clock-tree stage's hold repair then left 7,987 hold buffers in the database (R21; its log
+  reported 1,111) against 13,459 in R18's log, with setup closed. Repair after global routing still finds about 3,300 hold endpoints, from the
   difference between placement and global-route parasitics on the clock tree.
 - Detailed routing has not yet converged. After two passes (R21, 28 and 45 minutes at twelve threads, up to
   43.5 GB) about 10,000 of the 16,082 violations lie in the tracker north-east of the old-data pair, which
