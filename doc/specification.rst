@@ -142,7 +142,11 @@ both            shift      100 MHz     as func       scan chains
 
 The two functional clocks are asynchronous. Setup is closed at SS (0.63 V,
 100 C) with 5% OCV, and hold at FF. The clock enters on the west edge and the
-tree is balanced along the long axis. The SRAM clock pins are taken off the
+tree is balanced along the long axis. Its buffers are SLVT ``BUFx12f``. Each
+leaf buffer that drives only flip-flops stands at the centre of its
+flip-flops: the trees below the clock gates follow a grid of branch points
+over the whole gated register, which spans the datapath, and left some leaf
+buffers 70 to 90 um from their flip-flops. The SRAM clock pins are taken off the
 net before the tree is built. Afterwards each joins, through a clock buffer
 of its own beside the pin, the net nearest to it among those that feed the
 clock gates, which lies ahead of the gates and their subtrees. The macros

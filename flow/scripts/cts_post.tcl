@@ -93,6 +93,88 @@ foreach entry $::sram_clock_pins {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Leaf buffers beside their flip-flops
+# ----------------------------------------------------------------------------
+
+# The trees below the clock gates follow a grid of branch points over the
+# gate's whole register, whose bits lie across the datapath. Some of their
+# leaf buffers stood 70 to 90 um from the flip-flops that they drive, and
+# those long leaf wires gave clock-pin slews up to 141 ps at the slow corner
+# (placement parasitics, 741 pins over 60 ps). A leaf buffer that drives only
+# flip-flops, and the tree's dummy loads, moves to the centre of its
+# flip-flops; the single wire from its parent grows instead, which one
+# buffer input loads far less than a dozen clock pins. Detailed placement
+# after repair legalizes the moves. On R22's placement 1,037 buffers moved,
+# and 6 clock pins stayed over 60 ps, worst 74.6 ps
+# (runs/r23_clock_tree_leaves.rst).
+proc relocate_leaf_buffers {min_distance_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    set total 0.0
+    foreach inst [$block getInsts] {
+        if {![string match "clkbuf*" [$inst getName]]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL"} {
+            continue
+        }
+        set xs 0
+        set ys 0
+        set count 0
+        set leaf 1
+        set dummies {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            # The tree's dummy loads (clkload*) balance its delays; they go
+            # with the buffer
+            if {[string match "clkload*" [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
+                continue
+            }
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            incr xs $x
+            incr ys $y
+            incr count
+        }
+        if {!$leaf || !$count || [llength [$output getBTerms]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set x [expr {$xs / $count - [$master getWidth] / 2}]
+        set y [expr {$ys / $count - [$master getHeight] / 2}]
+        lassign [$inst getLocation] old_x old_y
+        set distance [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]
+        if {$distance < $min_distance_um} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        foreach dummy $dummies {
+            $dummy setLocation $x $y
+            $dummy setPlacementStatus PLACED
+        }
+        incr moved
+        set total [expr {$total + $distance}]
+    }
+    puts [format "Clock tree: %d leaf buffers moved to the centre of their flip-flops, %.0f um in all" \
+        $moved $total]
+}
+relocate_leaf_buffers 5.0
+
+# ----------------------------------------------------------------------------
 # Scan chains along the tree
 # ----------------------------------------------------------------------------
 
