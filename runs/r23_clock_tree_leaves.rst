@@ -61,6 +61,15 @@ endpoints, most of them scan inputs, need 7,500 ``BUFx2`` in every
 variant. The setup miss of B is left to the repair after global routing,
 which closed 1,026 endpoints in R22.
 
-Both changes entered the flow with the commit that adds this record. They
+C. B, with the re-stitch that keeps every ``scan_in`` port's own input
+   buffer (the R22 version dropped them; sign-off found three ports on a
+   first flop's scan input). Same figures as B at this stage: 1,037 leaf
+   buffers moved, 7,502 hold buffers, setup -4.65 ps on one endpoint; every
+   scan port drives or is driven by a buffer, and the scan shift simulation
+   (``tests/run_scan_shift.sh``) passes through all 32 chains on the
+   stage's database.
+
+Both clock-tree changes entered the flow with the commit that adds this
+record, and the port buffers with the one after it. They
 have not yet been through routing: the insertion, skew and
 slew of the sign-off run are those of R22, which ran without them.

@@ -130,26 +130,48 @@ for {set chain 1} {$chain <= $core_chains} {incr chain} {
 # Ends of the present chains
 # ----------------------------------------------------------------------------
 
-proc single_load {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [lindex $loads 0] : ""}]
+# Places a new port buffer beside its port, inside the core; detailed
+# placement legalizes it
+proc place_beside_port {inst bterm} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    set port [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$port xMin] + [$port xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$port yMin] + [$port yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "Scan port [$bterm getName]: buffer [$inst getName] added"
 }
 
-# The net that feeds the first flop: the port's, or the output of the
-# port's own input buffer. Buffers further in were placed for the old chain
-# and go with it.
+# The net that feeds the first flop: the output of the port's own input
+# buffer. Buffers further in were placed for the old chain and go with it.
+# A port without a buffer of its own gets one. (The version of R21 and R22
+# looked for the buffer as the single load of a net without ports, which
+# the port's own net never is, so it took the port's net, and the input
+# buffer, left without a load, was removed. Where hold repair then put a
+# buffer after the port, sign-off's electrical check passed; on chains 29 to
+# 31 of R22 it found the port on the first flop's scan input.)
 proc head_net {chain} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [port_net "scan_in\[$chain\]"]
-    set load [single_load $net]
-    if {$load ne "" && [string match "input*" [[$load getInst] getName]]} {
-        return [[[$load getInst] findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match "input*" [[$iterm getInst] getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block "scan_in_port_$chain"]
+            }
+            return [$output getNet]
+        }
     }
-    return $net
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "input_scan_in_$chain"]
+    set output [odb::dbNet_create $block "scan_in_port_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    place_beside_port $buffer $bterm
+    return $output
 }
 
 # The pin that the last flop drives: the input of the port's own output
@@ -176,14 +198,7 @@ proc tail_sink {chain} {
     set output [odb::dbNet_create $block "scan_out_port_$chain"]
     [$buffer findITerm Y] connect $output
     $bterm connect $output
-    # Beside the port, inside the core; detailed placement legalizes it
-    set port [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$port xMin] + [$port xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$port yMin] + [$port yMax]) / 2))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "Scan chain $chain: [$buffer getName] drives [$bterm getName]"
+    place_beside_port $buffer $bterm
     return [$buffer findITerm A]
 }
 
