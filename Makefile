@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_
 PLACE_INPUTS     = flow/place.mk $(addprefix $(SCRIPTS)/,scan_lib.tcl scan_stitch.tcl place_check.tcl)
 CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl scan_lib.tcl scan_restitch.tcl)
 ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl grt_layers.tcl hold_cells.tcl)
-ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl)
+ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl grt_layers.tcl)
 FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
 # key(previous key, files): 16 hex digits of the content hash
