@@ -98,6 +98,15 @@ global routing were. The spread tracker did not remove the hotspot; it sits
 where the macro's east side, which has no pins and no channel, meets the
 north band's traffic. Elsewhere the counts are 0 to about 130 a bin.
 
+Of the 6,021 violations in that box (x 260 to 300 um, y 50 to 100 um),
+1,902 name a net of the tracker's gated clock trees (one clock gate
+for each of the 64 slots, with a tree of its own below it), and most of the
+rest name unnamed logic nets. The tree builder gives the root nets of its
+trees a non-default rule of double spacing: 316 clock nets of the final
+layout carry one, 128 of them the tracker's. Trees without that rule, or
+fewer gates in the tracker, are the next thing to judge at the first
+detailed pass.
+
 ECO report
 ==========
 
@@ -172,7 +181,12 @@ The unfinished routing accounts for the rest of drc, lvs and routing; the
 hotspot beside ``u_odb_hi`` holds most of the drc markers (x 265 to 300 um,
 y 60 to 90 um).
 
-Every miss stands in ``signoff/pending`` with its figure.
+Every miss stands in ``signoff/pending`` with its figure. A second sign-off
+run on the same layout with those rows (``-j 6``, 45 minutes) read routing,
+drc, lvs, slack, clocks and electrical as open and the goals as open; its
+record check failed on cell area, setup and hold because the clone it ran
+in still held R21's ``runs/signoff.csv``, against which it compared R22's
+figures. The committed ``runs/signoff.csv`` holds R22's.
 
 ECO on the routed database
 ==========================

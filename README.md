@@ -30,7 +30,9 @@ placement, clock tree, global routing, two detailed-routing passes, the ECO repo
 the hand-off views, then the project's own checks and the whole sign-off run in both modes, in 193 minutes at
 twelve threads. Detailed routing stopped with 11,230 violations, so routing, drc and lvs fail, and the timing is
 that of a layout still to be routed. The sign-off run ended SIGNOFF FAIL with 21 checks passing; every miss stands
-in `signoff/pending` with its figure. Commits after R22 change the clock tree, the scan port buffers and the ECO
+in `signoff/pending` with its figure. A second sign-off run on the same layout with those rows read routing, drc,
+lvs, slack, clocks and electrical as open; its record check failed only because that clone's `runs/signoff.csv`
+still held R21's figures (this checkout holds R22's). Commits after R22 change the clock tree, the scan port buffers and the ECO
 stage; they have been through the clock-tree stage or a test on R22's routed database (runs/r23_clock_tree_leaves.rst,
 runs/r22_make_signoff.rst), not yet through a whole run. Each figure below names the commit and the run that gave it.
 
@@ -95,7 +97,9 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   11,230 violations remain, about 5,800 of them beside the east edge of the old-data macro `u_odb_hi` (x = 262 um)
   and above its north-east corner, in the tracker, where global routing also had its last overflowed edges. A
   lower placement density (0.55) spread the tracker to the density of the rest of the north band but did not
-  remove the hotspot. More passes do not fit into one session at this rate (about 40 minutes each).
+  remove the hotspot. 1,902 of the 6,021 violations there name a net of the tracker's 64 gated clock trees,
+  whose root nets carry the tree builder's double-spacing rule (128 of the 316 clock nets with that rule). More
+  passes do not fit into one session at this rate (about 40 minutes each).
 - Timing on the unfinished routed layout (R22, sign-off): setup -52.0 ps at SS on 510 endpoints (ingress head match,
   parity queue port data), hold -2.8 ps at FF on 6 endpoints, 154 data pins over the 320 ps slew limit.
 - Clock tree: insertion 403.2 to 508.9 ps and skew 105.7 ps at SS on R22's final layout, against 400 ps and 60 ps;
