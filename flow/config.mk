@@ -100,7 +100,8 @@ export POST_PDN_TCL     = $(FLOW_DIR)/scripts/pdn_check.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The repair margins of every stage are set in clock_tree.mk
+# The repair margins of every stage are set in clock_tree.mk, the slew
+# margin in place.mk
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -17,3 +17,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/gpl_post.tcl
 export PLACE_DENSITY    = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Slew is repaired to 75% of the Liberty limit in every repair from
+# placement on (placement, clock tree, global route). On R26's extracted
+# final layout 134 pins were over 320 ps at the slow corner, worst 425 ps
+# (33% over), at placement buffers fed by one long wire each, which the
+# repairs on estimated and global-route parasitics had passed.
+export SLEW_MARGIN = 25

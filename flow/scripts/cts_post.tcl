@@ -172,6 +172,126 @@ proc relocate_leaf_buffers {min_distance_um} {
     puts [format "Clock tree: %d leaf buffers moved to the centre of their flip-flops, %.0f um in all" \
         $moved $total]
 }
+# ----------------------------------------------------------------------------
+# Wide leaves split
+# ----------------------------------------------------------------------------
+
+# A leaf buffer's flip-flops can lie far apart: the tracker's slot fields
+# follow their logic across the datapath. On R26's final layout 240 leaf nets
+# spanned over 50 um (half perimeter of their flip-flops, up to 122 um), and
+# their routed wires gave 40 clock pins over 60 ps at the typical corner
+# (worst 89.7 ps, a tracker slot leaf of 10 flip-flops over 60 by 50 um). A
+# leaf wider than the bound splits at the median of its longer axis: the
+# lower half moves to a copy of the buffer on the same parent net, and each
+# half splits again while it is still too wide. The buffers then move to
+# the centre of their flip-flops below.
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match "clkload*" [[$iterm getInst] getName]]} {
+            continue
+        }
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            return {}
+        }
+        lappend sinks $iterm
+    }
+    if {[llength [$net getBTerms]]} {
+        return {}
+    }
+    return $sinks
+}
+
+proc split_wide_leaves {max_half_perimeter_um min_sinks} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[string match "clkbuf*" [$inst getName]]} {
+            lappend pending $inst
+        }
+    }
+    set added 0
+    set split_nets 0
+    set widest 0.0
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL" || $output eq "" || $output eq "NULL"} {
+            continue
+        }
+        set sinks [leaf_sinks $output]
+        if {[llength $sinks] < $min_sinks} {
+            continue
+        }
+        set points {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+        }
+        set xs [lmap p $points {lindex $p 1}]
+        set ys [lmap p $points {lindex $p 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set half_perimeter [expr {double($width + $height) / $dbu}]
+        if {$half_perimeter <= $max_half_perimeter_um} {
+            continue
+        }
+        if {$half_perimeter > $widest} {
+            set widest $half_perimeter
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set lower [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+        set name "clkbuf_split_$added"
+        while {[$block findInst $name] ne "NULL"} {
+            incr added
+            set name "clkbuf_split_$added"
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set net [odb::dbNet_create $block "clknet_split_$added"]
+        $net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        set cx 0
+        set cy 0
+        foreach p $lower {
+            set iterm [lindex $p 0]
+            $iterm disconnect
+            $iterm connect $net
+            incr cx [lindex $p 1]
+            incr cy [lindex $p 2]
+        }
+        set master [$copy getMaster]
+        $copy setLocation [expr {$cx / [llength $lower] - [$master getWidth] / 2}] \
+            [expr {$cy / [llength $lower] - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        incr added
+        incr split_nets
+        lappend pending $inst $copy
+    }
+    puts [format "Clock tree: %d leaf nets over %.0f um split, %d buffers added (widest %.1f um)" \
+        $split_nets $max_half_perimeter_um $added $widest]
+}
+split_wide_leaves 40.0 4
+
 relocate_leaf_buffers 5.0
 
 # ----------------------------------------------------------------------------

@@ -53,10 +53,11 @@ proc eco_setting {name default} {
     return $default
 }
 
-# Hold is repaired to zero slack, not to the flow's margin: a margin would
-# touch every near-critical net of a clean block and cost a detailed route
-# for slack that sign-off does not ask for
-set ::eco_hold_margin [eco_setting ECO_HOLD_MARGIN 0]
+# Hold is repaired to 5 ps. The detailed route after the repair moves the
+# wires around the new cells: on R26 the repair to zero closed all 174
+# endpoints, and after the router's pass over the block 4 endpoints were at
+# -6.1 ps again (scan inputs of the multiplier array).
+set ::eco_hold_margin [eco_setting ECO_HOLD_MARGIN 5]
 # Delay cell for the endpoints that repair_timing leaves, and the setup slack
 # (ps) an endpoint must keep to get one
 set ::eco_hold_cell_name [eco_setting ECO_HOLD_CELL HB4xp67_ASAP7_75t_L]
