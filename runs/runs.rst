@@ -36,12 +36,13 @@ R22    e447535    32      final         -52.0      -5.96       -2.8    0        
 R23    e447535    32      clock tree    -4.65      -0.005      +10.0   \-        \-      15,189 (after repair)
 R25    898e801    32      clock tree    \-         \-          \-      \-        \-      \-
 R26    c28122a    32      final         -2.5       -0.005      -6.1    0         243     15,130 (final)
+R27    8e22cd8    32      final         -9.5       -0.015      +1.9    0         222     15,473 (final)
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
 
 R26 ran synthesis to the clock tree at commit c28122a, global and detailed
@@ -50,3 +51,8 @@ its record); its DRC figure is the ECO stage's detailed router's count after
 its reroute (the route stage itself ended with none). R24 (commit 8d7e1fc)
 was stopped by a machine shutdown in its clock-tree stage and left no
 figures.
+
+R27 ran in one ``make signoff`` at commit 8e22cd8. Its DRC figure is again
+the ECO stage's detailed router's count after its reroute (the route stage
+ended with none, and sign-off's routing check finds no violation); its hold
+figure is sign-off's at the fast corner.

@@ -11,19 +11,20 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 
 ![Final layout of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The final layout of run R26: the six 64x256 macros in one row across the middle, each buffer's low and high
+The final layout of run R27: the six 64x256 macros in one row across the middle, each buffer's low and high
 halves facing each other across a pair channel (P in the west, old data at the centre, Q in the east), the fault
 table at the west edge, and the tracker (dark blue) in the north band and in the gap east of the old-data pair.
 
 ## Status
 
-The block is not signed off. The last whole run, R26 (`make signoff` from a clean checkout; synthesis to the
-clock tree at commit c28122a, routing at 5a7363b, the ECO stage to sign-off at 936d5d1), ended SIGNOFF FAIL with
-21 checks passing. Detailed routing converged to zero violations in nine passes, and sign-off's routing and lvs
-checks pass; they and the electrical check failed only on pending rows that nothing fails under any more, which
-are now removed. Still open: drc (the power grid's stacked vias, new with this machine's OpenROAD), setup
-(-2.5 ps) and hold (-6.1 ps) after the ECO stage's reroute, clock-pin slew at TT, signal slew, and the clock
-tree's insertion delay and skew. Every miss stands in `signoff/pending` with its figure and cause.
+The block is not signed off. The last whole run, R27 (`make signoff` from a clean checkout at commit 8e22cd8, in one
+pass), ended SIGNOFF FAIL with 23 checks passing; drc and hold failed only on pending rows that nothing fails under
+any more, which are now removed, so the same layout reads SIGNOFF OPEN against the pending list. Detailed routing
+converged to zero violations in five passes; sign-off's routing, lvs and drc checks pass, and hold passes at every
+corner. Still open: setup (-9.5 ps on two input paths), one clock pin over the clock-pin slew limit at TT, five
+pins over the signal slew limit at SS, and the clock tree's insertion delay and skew. The Murphi models did not
+run in R27 (no `rumur` on the machine; they passed when run after installing it). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
@@ -32,26 +33,25 @@ macros' typical-only timing view or on their assumed 4 mW are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup at SS, 833 ps | slack 0 | -2.5 ps, 3 endpoints | 936d5d1, R26 |
-| hold at FF | slack 0 | -6.1 ps, 4 endpoints | 936d5d1, R26 |
-| detailed routing | no violation | 0 after the route stage's nine passes; 243 in the router's report after the ECO stage's reroute | 5a7363b and 936d5d1, R26 |
-| routing, lvs (sign-off) | pass | pass | 936d5d1, R26 |
-| drc (sign-off) | pass | 387 markers of two rules in the power grid's stacked vias | 936d5d1, R26 |
-| clock insertion, skew at SS | 400 ps, 60 ps | 485.9 ps, 102.7 ps (final layout) | 936d5d1, R26 |
-| clock-pin slew at TT | 60 ps | 89.7 ps, 40 pins over | 936d5d1, R26 |
-| signal slew | 320 ps | 134 pins over at SS | 936d5d1, R26 |
-| port-register skew | 41.65 ps | 33.8 ps at SS, 32.6 ps at TT, 31.7 ps at FF | 936d5d1, R26 |
-| die area | at most 47,001 um2 | 47,000.7 um2, 4.009:1 | 936d5d1, R26 |
-| SLVT share | at most 32% of cells | 5.12% | 936d5d1, R26 |
-| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | 936d5d1, R26 |
-| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | 936d5d1, R26 |
-| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | 936d5d1, R26 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 936d5d1, R26 |
-| power at the sustained workload | sign-off | 104.6 mW (estimate) | 936d5d1, R26 |
-| IR drop | 3% per rail | 0.92% VDD, 1.24% VSS (estimate) | 936d5d1, R26 |
-| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | 936d5d1, R26 |
-| scan | full scan, 32 chains | shift simulation passes through all 32 chains | 936d5d1, R26 |
-| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | 936d5d1, R26 |
+| setup at SS, 833 ps | slack 0 | -9.5 ps, 2 endpoints (inputs to `u_ingress.target_addr`) | 8e22cd8, R27 |
+| hold at FF | slack 0 | +1.9 ps | 8e22cd8, R27 |
+| detailed routing | no violation | 0 after the route stage's five passes; 222 in the router's report after the ECO stage's reroute | 8e22cd8, R27 |
+| routing, lvs, drc (sign-off) | pass | pass | 8e22cd8, R27 |
+| clock insertion, skew at SS | 400 ps, 60 ps | 507.2 ps, 125.8 ps (final layout; best 485.9 ps, 102.7 ps in R26) | 8e22cd8, R27 |
+| clock-pin slew at TT | 60 ps | 106.8 ps, 1 pin over | 8e22cd8, R27 |
+| signal slew | 320 ps | 5 pins over at SS (worst 333.3 ps), none at TT and FF | 8e22cd8, R27 |
+| port-register skew | 41.65 ps | 34.8 ps at SS, 33.0 ps at TT, 34.0 ps at FF | 8e22cd8, R27 |
+| die area | at most 47,001 um2 | 47,000.7 um2, 4.009:1 | 8e22cd8, R27 |
+| SLVT share | at most 32% of cells | 5.29% | 8e22cd8, R27 |
+| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | 8e22cd8, R27 |
+| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | 8e22cd8, R27 |
+| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | 8e22cd8, R27 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 8e22cd8, R27 |
+| power at the sustained workload | sign-off | 105.5 mW (estimate) | 8e22cd8, R27 |
+| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 8e22cd8, R27 |
+| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | 8e22cd8, R27 |
+| scan | full scan, 32 chains | shift simulation passes through all 32 chains | 8e22cd8, R27 |
+| Murphi models | pass | pass (1,924,659 and 1,137,726 states); in R27 run after `make signoff`, which found no `rumur` | 8e22cd8, R27 |
 
 ## Tools
 
@@ -86,24 +86,22 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 
 ## Open items
 
-- drc: the grid generator of this machine's OpenROAD writes the M6 patches of the stacked vias from the M5 to the
-  M8 straps as 54 nm by 1.536 um shapes, which break the deck's maximum vertical width of M6 (350 markers in R26),
-  and V7's enclosure by M7 fails in the same stacks (37). The fix belongs to the floorplan's grid and needs a run
-  from the floorplan.
-- Setup and hold after the ECO stage: its SLVT swap took setup from -39.1 to +6.4 ps and its hold repair closed
-  all 174 endpoints, but its detailed router rerouted the whole block, stopped once with DRT-1231 and, rerun after
-  removing one net's wire, stalled at 243 violations; the reroute left setup at -2.5 ps and hold at -6.1 ps. The
-  stage now routes the block again from its guides in that case, and swaps to SLVT once more on the extraction
-  after the reroute (on R26's final ECO database: 19 cells, setup +5.1 ps, hold unchanged); neither is yet
-  through a run. Hold after the reroute has no in-place repair.
-- Clock tree: insertion and skew miss the specification's 400 ps and 60 ps. Three changes were judged at the
-  clock-tree stage (runs/r23_clock_tree_leaves.rst, runs/r25_clock_gates.rst); the cause is the depth of the
-  stock tree, and a trunk drawn for the long axis has not been built. 40 leaf pins of the tracker's gated trees
-  are over the 60 ps clock-pin slew at TT.
-- Signal slew: 134 pins over 320 ps at SS, mostly inputs of placement buffers driven over long routed wires;
-  `repair_design` on the routed database stops with RSZ-0074.
-- Hold before the ECO stage: with hold repaired to 0 ps from the clock tree on (5,211 hold buffers, against 7,526
-  at 10 ps in R22), the routed layout read -19.2 ps on 174 endpoints, 103 of them scan inputs.
+- Setup after the ECO stage: on R27's routed layout its hold repair to a 5 ps margin (831 delay cells) and its
+  SLVT swap (732 cells) took setup from -43.6 to +3.6 ps and closed hold, but its detailed router stopped with
+  DRT-1231 on an untouched net, as in R26, and the reroute of the whole block from the stored guides stalled at
+  222 violations (the route stage reached zero in five passes). Sign-off then read -9.5 ps on two inputs to
+  `u_ingress.target_addr`, one of them through a delay cell of that hold repair, where the stage's own extraction
+  had +2.4 ps. Next: route the stage's edits by a fresh global and detailed route in a session of their own.
+- Clock tree: insertion and skew miss the specification's 400 ps and 60 ps (R27 507.2 ps and 125.8 ps, best R26
+  485.9 ps and 102.7 ps). Three changes were judged at the clock-tree stage (runs/r23_clock_tree_leaves.rst,
+  runs/r25_clock_gates.rst); the cause is the depth of the stock tree and clock gates on its long wires, and a
+  trunk drawn for the long axis has not been built. Wide leaves are now split, which took the gated leaves' clock
+  pins under 60 ps at TT; one flip-flop on a branch net of the ungated tree is still over (106.8 ps).
+- Signal slew: 5 pins over 320 ps at SS (worst 333.3 ps), inputs of placement buffers, with slew repaired to 75%
+  of the limit from placement on; `repair_design` on the routed database stops with RSZ-0074.
+- Hold before the ECO stage: with hold repaired to 0 ps from the clock tree on (6,650 hold buffers in R27), the
+  routed layout read -21.6 ps on 255 endpoints.
+- The Murphi models need `rumur`, which CI does not install and this machine lacked in R27.
 - Since commit 2f90ce6 the write-back interlocks on second beats in S0 can no longer fire; they are kept until
   the next RTL change, and their mutants cannot be killed.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
