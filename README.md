@@ -110,5 +110,6 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   valid.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
   is a triage aid, not a check.
-- The integration notes (`doc/integration.rst`) give the figures of run R26; the typical corner's insertion delay
-  is not yet measured.
+- The integration notes (`doc/integration.rst`) give the figures of run R27; the typical corner's insertion delay
+  is not yet measured, and sign-off's power breakdown puts 51.6 mW in the SRAM macros' group against the 28 mW
+  that their 4 mW each give, a difference not yet traced.
