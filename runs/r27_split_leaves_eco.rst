@@ -178,7 +178,10 @@ SIGNOFF FAIL: 23 checks pass; drc and slack fail, clocks and electrical are
 open on their pending rows. drc fails only because nothing fails under its
 pending row any more, and slack because of its hold row as well; both rows
 go. With them gone, what remains is one setup row, one clock-pin slew row
-and one signal slew row. Against R26:
+and one signal slew row: ``signoff run`` again over R27's build with the
+renewed ``signoff/pending`` (``-j 6``, its own output folder) ended SIGNOFF
+OPEN with 25 checks passing, and slack, clocks and electrical open. Against
+R26:
 
 =======================  ==============================  ==============================
 Check                    R26                             R27

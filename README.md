@@ -19,7 +19,8 @@ table at the west edge, and the tracker (dark blue) in the north band and in the
 
 The block is not signed off. The last whole run, R27 (`make signoff` from a clean checkout at commit 8e22cd8, in one
 pass), ended SIGNOFF FAIL with 23 checks passing; drc and hold failed only on pending rows that nothing fails under
-any more, which are now removed, so the same layout reads SIGNOFF OPEN against the pending list. Detailed routing
+any more, which are now removed; `signoff run` over the same build with the renewed list ended SIGNOFF OPEN with 25
+checks passing. Detailed routing
 converged to zero violations in five passes; sign-off's routing, lvs and drc checks pass, and hold passes at every
 corner. Still open: setup (-9.5 ps on two input paths), one clock pin over the clock-pin slew limit at TT, five
 pins over the signal slew limit at SS, and the clock tree's insertion delay and skew. The Murphi models did not
