@@ -22,6 +22,7 @@ USED_LANES      = $(or $(LANES),$(RTL_LANES))
 DESIGN         = dumaguete_ec
 RESULTS        = $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 STAMPS         = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+LOGS           = $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT    = build/signoff
 
@@ -40,7 +41,7 @@ FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_
 PLACE_INPUTS     = flow/place.mk $(addprefix $(SCRIPTS)/,scan_lib.tcl scan_stitch.tcl place_check.tcl gpl_post.tcl)
 CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl scan_lib.tcl scan_restitch.tcl)
 ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl grt_layers.tcl hold_cells.tcl)
-ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl grt_layers.tcl)
+ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl eco_lib.tcl eco_grt.tcl eco_drt.tcl eco_finish.tcl grt_layers.tcl)
 FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
 # key(previous key, files): 16 hex digits of the content hash
@@ -106,11 +107,15 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# The last timing fixes, on the routed database
+# The last timing fixes, on the routed database: edits, a fresh route and
+# the in-place fixes after it, each in a session of its own (flow/scripts/eco.tcl)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	$(call clear_stamps,eco final)
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_grt.tcl 2>&1 | tee $(LOGS)/5_5_eco_grt.log
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_drt.tcl 2>&1 | tee $(LOGS)/5_6_eco_drt.log
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_finish.tcl 2>&1 | tee $(LOGS)/5_7_eco_finish.log
 	touch $@
 
 final gds: $(STAMPS)/final.$(FINAL_KEY)

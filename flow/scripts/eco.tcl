@@ -1,43 +1,45 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO stage on the routed database
+# Timing ECO stage on the routed database: the edits
 # ============================================================================
 
-# Run by 'make eco' after the route stage. It reads 5_route_pre_eco.odb and
-# 5_route.sdc, extracts the routed wires for every corner, repairs hold,
-# reroutes only the nets whose pins changed and writes 5_route.odb.
+# The first of four sessions that 'make eco' runs after the route stage:
+#   eco.tcl         this file: reads 5_route_pre_eco.odb, extracts the routed
+#                   wires, makes the edits below, legalizes and writes
+#                   5_4_eco_place.odb with every signal wire and guide removed;
+#   eco_grt.tcl     pin access and a fresh global route, as the route stage;
+#   eco_drt.tcl     the detailed route, as the route stage;
+#   eco_finish.tcl  extraction of the new wires, the in-place threshold-voltage
+#                   swaps for setup and hold, fillers, checks and 5_route.odb.
 #
-# One repair round, in the order that keeps the routed block consistent:
-#   1. extract the routed wires and read them for each corner, so that the
-#      resizer and the reports see the wires, not an estimate;
-#   2. remove the fillers and open an incremental global route, so that the
-#      global router records every net that the edits touch;
-#   3. repair hold, then put a delay cell in front of each hold endpoint that
-#      the repair leaves (RSZ-0064) where setup slack allows it;
-#   4. legalize with every unchanged cell locked, so that only new and
-#      resized cells move and the rest of the routing stays valid, or, where
-#      no site is free, with the cells near the new ones free to move;
-#   5. destroy the wires of the nets whose pins changed or moved, close the
-#      incremental global route (new guides for those nets) and run the
-#      detailed router, which routes the nets without a wire and repairs the
-#      violations around them;
-#   6. fillers again, power connections, connectivity checks, extraction,
-#      the reports after the repair, and the database.
+# Until R27 the stage rerouted its edits in the same session, incrementally.
+# In R26 and R27 that route stopped with DRT-1231 on a pin of a net that the
+# edits had not touched, and the whole-block reroute from the stored guides
+# that followed stalled (R26 243, R27 222 violations from the sixth pass to
+# the 64th), where the route stage, with pin access and a fresh global route
+# in sessions of their own, reached zero in nine and five passes. The edited
+# placement is therefore routed the way the route stage routes, and every
+# wire is new; what the new wires move in timing is taken back in place by
+# eco_finish.tcl.
 #
-# Earlier versions stopped in the detailed router with open nets (DRT-0206).
-# The main cause was the extraction before the repair: it rewrites the
-# routed wires, and the detailed router misreads them (see the extraction
-# section). The legalizer moving cells whose wires were kept was a second
-# one; both are handled below.
+# The edits, in order:
+#   1. extract the routed wires, read them for each corner and read the SDC
+#      again on them (the port delays' reference register, see eco_lib.tcl);
+#   2. flip-flops on branch nets of the clock tree move to a leaf net;
+#   3. repair hold to its margin, keeping the setup margin, then a delay cell
+#      in front of each hold endpoint that the repair leaves (RSZ-0064) where
+#      setup slack allows it;
+#   4. drivers of pins near the slew limit on the extracted wires get the
+#      next drive strength;
+#   5. setup by the SLVT swap in place;
+#   6. legalize with every unchanged cell locked, or, where no site is free,
+#      with the cells near the new ones free to move.
 #
-# Setup is not repaired by default (ECO_REPAIR_SETUP=0); see the setup
-# section for why.
-#
-# Any failed step ends the stage with an error; the stage never writes
-# 5_route.odb with an open net.
+# Any failed step ends the stage with an error.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
+source $::env(FLOW_DIR)/scripts/eco_lib.tcl
 set ::eco_block [ord::get_db_block]
 set ::eco_start [clock seconds]
 
@@ -45,225 +47,153 @@ set ::eco_start [clock seconds]
 # Settings
 # ----------------------------------------------------------------------------
 
-# Each one can be set in the environment; the default is used otherwise
-proc eco_setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-# Hold is repaired to 5 ps. The detailed route after the repair moves the
-# wires around the new cells: on R26 the repair to zero closed all 174
-# endpoints, and after the router's pass over the block 4 endpoints were at
-# -6.1 ps again (scan inputs of the multiplier array).
-set ::eco_hold_margin [eco_setting ECO_HOLD_MARGIN 5]
+# Hold is repaired to 8 ps. Every wire is routed again after the edits: in
+# R27 the reroute of the whole block from its guides took the worst hold from
+# the 5 ps margin to +1.9 ps, and in R26 from 0 to -6.1 ps; a fresh global
+# route moves the wires more than a reroute from the old guides.
+set ::eco_hold_margin [eco_setting ECO_HOLD_MARGIN 8]
+# Setup slack (ps) that the hold repair keeps
+set ::eco_hold_setup_margin [eco_setting ECO_HOLD_SETUP_MARGIN 10]
 # Delay cell for the endpoints that repair_timing leaves, and the setup slack
 # (ps) an endpoint must keep to get one
 set ::eco_hold_cell_name [eco_setting ECO_HOLD_CELL HB4xp67_ASAP7_75t_L]
 set ::eco_hold_cell_setup_slack [eco_setting ECO_HOLD_CELL_SETUP_SLACK 100]
 set ::eco_hold_cell_rounds [eco_setting ECO_HOLD_CELL_ROUNDS 3]
-set ::eco_repair_setup [eco_setting ECO_REPAIR_SETUP 0]
-# Slew and capacitance repair on the extracted wires (1 runs it; off, see
-# the slew section)
-set ::eco_repair_design [eco_setting ECO_REPAIR_DESIGN 0]
-# Rounds of the in-place threshold-voltage swap for setup, and the hold slack
-# (ps) that a cell's output must keep to be swapped
-set ::eco_vt_rounds [eco_setting ECO_VT_ROUNDS 8]
-set ::eco_vt_hold_slack [eco_setting ECO_VT_HOLD_SLACK 10]
-# Setup slack (ps) that the swap works to. The detailed router runs after it
-# and may move the wires of the nets around the changed ones; on R22's
-# routed database that moved the worst setup slack by 0.1 ps.
-set ::eco_vt_margin [eco_setting ECO_VT_MARGIN 3]
+# Setup slack (ps) that the SLVT swap works to before the route; the swap
+# after the route (eco_finish.tcl) works to its own margin
+set ::eco_vt_margin [eco_setting ECO_VT_MARGIN 5]
+# Slew (ps) on the extracted wires at the slow corner from which a driver
+# gets the next drive strength: 90% of the kit's 320 ps
+# (default_max_transition of the slow libraries), since the route after the
+# edits draws every wire again
+set ::eco_slew_bound [eco_setting ECO_SLEW_BOUND 288]
+set ::eco_slew_rounds [eco_setting ECO_SLEW_ROUNDS 3]
 # Half-width (um) of the window around a new cell whose unchanged cells may
 # move when the legalizer finds no site with all of them locked
 set ::eco_dpl_window [eco_setting ECO_DPL_WINDOW 2]
-# The detailed router's last iteration (0 is its first). Its first
-# iteration reroutes the whole block, not only the changed nets: on R26's
-# routed database, which had no violation, it had 4,479 at 90% of that pass
-# (R22: 11,230 before, 10,758 after it). The router therefore runs to its own
-# limit (64 passes); it stops as soon as no violation is left, which took
-# the route stage of R26 nine passes.
-set ::eco_drt_end_iter [eco_setting ECO_DETAILED_ROUTE_END_ITERATION 64]
-set ::eco_drt_retries [eco_setting ECO_DRT_RETRIES 3]
-# Threads of the detailed router. Its memory hardly depends on them (43.2 GB
-# at eight, 43.6 GB at twelve in the route stage of R22, of 47 GB), and the
-# stage runs alone, so eight are enough.
-set ::eco_threads [eco_setting ECO_THREADS 8]
-# Layer capacities and routing layers as the route stage set them
-set ::eco_grt_layers_tcl [eco_setting ECO_GRT_LAYERS_TCL \
-    [expr {[info exists ::env(FLOW_DIR)] ? "$::env(FLOW_DIR)/scripts/grt_layers.tcl" : ""}]]
 
-if {![string is integer -strict $::eco_drt_end_iter] || $::eco_drt_end_iter < 0} {
-    utl::error FLW 980 "ECO: ECO_DETAILED_ROUTE_END_ITERATION must be an integer of 0 or more, not '$::eco_drt_end_iter'."
-}
-if {$::eco_grt_layers_tcl eq "" || ![file readable $::eco_grt_layers_tcl]} {
-    utl::error FLW 981 "ECO: layer settings for global routing not found ('$::eco_grt_layers_tcl'); set ECO_GRT_LAYERS_TCL."
-}
 set ::eco_hold_cell [lindex [get_lib_cells -quiet */$::eco_hold_cell_name] 0]
 if {$::eco_hold_cell eq ""} {
     utl::error FLW 982 "ECO: delay cell $::eco_hold_cell_name is in no library read; set ECO_HOLD_CELL."
 }
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Extraction and constraints
 # ----------------------------------------------------------------------------
-
-# The rules file has one process model, so one extraction serves every STA
-# corner, and each corner of CORNERS reads the SPEF by name.
-#
-# extract_parasitics rewrites every routed wire in place (it orders the wire
-# into a tree: on a small test design, one net went from 20 paths to 4).
-# The detailed router misreads such wires: there, with no edit at all, its first
-# iteration then ended with 5,698 violations instead of 4 and stopped with
-# open nets (DRT-0206). Extraction therefore runs on copies of the wires;
-# the router's own wires go back on their nets afterwards, and these are
-# the ones the detailed router reads and 5_route.odb keeps. Extraction also
-# drops the router's patches: R22's stage wrote the database after it, and
-# the sign-off routing check counted 34,983 minimum-area markers.
-define_process_corner -ext_model_index 0 X
-proc eco_extract {} {
-    set originals {}
-    foreach net [$::eco_block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set copy [odb::dbWire_create $::eco_block]
-        $copy append $wire
-        $wire detach
-        $copy attach $net
-        lappend originals $net $wire
-    }
-    set failed [catch {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $::env(RESULTS_DIR)/5_route_eco.spef
-    } message]
-    foreach {net wire} $originals {
-        odb::dbWire_destroy [$net getWire]
-        $wire attach $net
-    }
-    if {$failed} {
-        utl::error FLW 993 "ECO: extraction failed: $message"
-    }
-    if {[env_var_exists_and_non_empty CORNERS]} {
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
-        }
-    } else {
-        read_spef $::env(RESULTS_DIR)/5_route_eco.spef
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-# 'stage' is 'before' or 'after'. The reports after the repair keep the names
-# that the report-only stage used; the ones before it get a suffix.
-proc eco_report {stage} {
-    set suffix [expr {$stage eq "before" ? "_before" : ""}]
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    set setup_worst [sta::worst_slack_cmd max]
-    set hold_worst [sta::worst_slack_cmd min]
-    set setup_count [sta::endpoint_violation_count max]
-    set hold_count [sta::endpoint_violation_count min]
-    puts [format "ECO: %s repair: worst setup %.1f ps (%d endpoints below zero), worst hold %.1f ps (%d endpoints below zero) on the extracted routed database" \
-        $stage [expr {$setup_worst * 1e12}] $setup_count [expr {$hold_worst * 1e12}] $hold_count]
-    report_checks -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 \
-        -format end > $::env(REPORTS_DIR)/5_route_eco_setup$suffix.rpt
-    report_checks -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1 \
-        -format end > $::env(REPORTS_DIR)/5_route_eco_hold$suffix.rpt
-    return [list $setup_worst $hold_worst $setup_count $hold_count]
-}
 
 set_propagated_clock [all_clocks]
-eco_extract
+eco_extract $::env(RESULTS_DIR)/5_route_eco_before.spef
+eco_constraints
 set ::eco_before [eco_report before]
 
-# ----------------------------------------------------------------------------
-# State before the edits
-# ----------------------------------------------------------------------------
-
-# The kit's LVT, RVT and SLVT cells of one name differ only in their
-# threshold-voltage layers, so a swap between them leaves every wire valid
-proc eco_footprint {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {_ASAP7_75t} footprint
-    return $footprint
-}
-
-# A net is rerouted when one of its pins changes: another cell, another
-# footprint, or the cell moved or turned
-proc eco_net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [join [list [$inst getName] [[$iterm getMTerm] getName] [eco_footprint [$inst getMaster]] \
-            [$inst getLocation] [$inst getOrient]] /]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-# Nets with a single pin or none have nothing to route
-proc eco_needs_route {net} {
-    if {[$net isSpecial]} {
-        return 0
-    }
-    set type [$net getSigType]
-    if {$type eq "POWER" || $type eq "GROUND"} {
-        return 0
-    }
-    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
-}
-
-# Nets that need a route and have no wire
-proc eco_unrouted_nets {} {
-    set nets {}
-    foreach net [$::eco_block getNets] {
-        if {[eco_needs_route $net] && [$net getWire] eq "NULL"} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-
-# Fillers go first: they are put back after routing, and the legalizer needs
+# Fillers go: the route stage routed without them, and the legalizer needs
 # their sites for the new cells
 remove_fillers
-
-set ::eco_signature [dict create]
-foreach net [$::eco_block getNets] {
-    if {[eco_needs_route $net]} {
-        dict set ::eco_signature [$net getName] [eco_net_signature $net]
-    }
-}
-# A net without a wire in the input is routed with the changed ones if it
-# has guides; the check after routing fails the stage if it is still open
-set ::eco_input_open [eco_unrouted_nets]
-if {[llength $::eco_input_open]} {
-    utl::warn FLW 995 "ECO: [llength $::eco_input_open] nets have no wire in 5_route_pre_eco.odb, for example [lrange $::eco_input_open 0 9]."
-}
 
 set ::eco_masters [dict create]
 foreach inst [$::eco_block getInsts] {
     dict set ::eco_masters [$inst getName] [eco_footprint [$inst getMaster]]
 }
 
-source $::eco_grt_layers_tcl
-# From here the global router records the nets that the edits touch and
-# routes them again when the incremental route closes
+# The resizer's new nets take their parasitics from the global router, as
+# in the stage before (the fresh route in eco_grt.tcl replaces these routes)
+source $::env(FLOW_DIR)/scripts/grt_layers.tcl
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Flip-flops on branch nets of the clock tree
+# ----------------------------------------------------------------------------
+
+# A flip-flop whose clock pin hangs on a net that also drives clock buffers
+# sees that net's slew, which is sized for the buffers' spread, not for a
+# leaf: in R27 u_tracker.gen_slot[30].remaining[3] on clknet_6_36_0_core_clk_regs
+# (11 leaf buffers) had 106.8 ps at the typical corner against sign-off's
+# 60 ps. Each such flip-flop moves to the leaf net, among those that the
+# branch net drives, whose buffer is nearest to it; a leaf net drives only
+# flip-flops and macros. The hold and setup steps below see the new arrival.
+proc eco_is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![string match "ICG*" [$master getName]] && ![$master isBlock]}]
+}
+
+proc eco_clock_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![eco_is_register [$iterm getInst]] && ![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_move_branch_flops {} {
+    set moved 0
+    foreach net [$::eco_block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set registers {}
+        set leaves {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[eco_is_register $inst]} {
+                lappend registers $iterm
+                continue
+            }
+            if {![string match "BUF*" [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [eco_clock_leaf_net [$out getNet]]} {
+                    lappend leaves [list $inst [$out getNet]]
+                }
+            }
+        }
+        if {![llength $registers] || ![llength $leaves]} {
+            continue
+        }
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            set best_distance 0
+            foreach leaf $leaves {
+                lassign $leaf buffer leaf_net
+                lassign [$buffer getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf_net
+                    set best_distance $distance
+                }
+            }
+            puts [format "ECO: %s/%s moves from branch net %s to leaf net %s (buffer %.1f um away)" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$best getName] \
+                [expr {double($best_distance) / [$::eco_block getDbUnitsPerMicron]}]]
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    puts "ECO: $moved flip-flops moved from branch nets to leaf nets"
+    return $moved
+}
+
+set ::eco_moved_flops [eco_move_branch_flops]
+# The moved pins leave the extracted networks of their nets; the wires are
+# read again so that every other pin keeps its extracted load
+if {$::eco_moved_flops} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_before.spef
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
-if {[catch {repair_timing -hold -hold_margin $::eco_hold_margin -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_hold_setup_margin \
+                -verbose} message]} {
     utl::error FLW 983 "ECO: repair_timing -hold failed: $message"
 }
 
@@ -314,123 +244,115 @@ for {set round 1} {$round <= $::eco_hold_cell_rounds} {incr round} {
 puts "ECO: $::eco_hold_cells delay cells inserted"
 
 # ----------------------------------------------------------------------------
-# Slew and capacitance
+# Slew
 # ----------------------------------------------------------------------------
 
-# The repair before routing sees estimated wires. On R26's final layout 134
-# pins were over the 320 ps slew limit at the slow corner, the worst the input
-# of a placement buffer whose BUFx3 driver, with one load, reached 425 ps
-# over its routed wire. repair_design here would see the extracted wires,
-# but on R26's routed database it stopped at once with RSZ-0074, as
-# repair_timing -setup does (see the setup section): it rebuilds a net from
-# its global route, which a detail-routed net no longer matches. It is off
-# by default; ECO_REPAIR_DESIGN=1 runs it, and the stage fails if it fails.
-if {$::eco_repair_design} {
-    if {[catch {repair_design -verbose} message]} {
-        utl::error FLW 997 "ECO: repair_design failed: $message"
+# repair_design stops on routed nets with RSZ-0074 (it rebuilds a net from a
+# global route that a detail-routed net no longer matches; R26). The drivers
+# of pins over the bound on the extracted wires are sized up here instead:
+# the next drive strength of the same cell, of the same threshold voltage.
+# In R27 five pins were over 320 ps at the slow corner, the inputs of
+# placement buffers on long routed wires.
+proc eco_drive {name} {
+    if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $name -> base whole - frac - suffix]} {
+        return ""
     }
+    return [list $base $suffix [expr {$whole + ($frac eq "" ? 0 : double("0.$frac"))}]]
 }
+
+proc eco_dont_use {name} {
+    if {[info exists ::env(DONT_USE_CELLS)]} {
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc eco_stronger_cell {master_name} {
+    set drive [eco_drive $master_name]
+    if {$drive eq ""} {
+        return ""
+    }
+    lassign $drive base suffix strength
+    set best ""
+    set best_strength 0
+    foreach cell [get_lib_cells -quiet */${base}x*${suffix}] {
+        set name [get_property $cell name]
+        set other [eco_drive $name]
+        if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 1] ne $suffix || [eco_dont_use $name]} {
+            continue
+        }
+        set value [lindex $other 2]
+        if {$value > $strength && ($best eq "" || $value < $best_strength)} {
+            set best $cell
+            set best_strength $value
+        }
+    }
+    return $best
+}
+
+proc eco_slew_pins {bound} {
+    set pins {}
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $bound} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc eco_slew_upsize {} {
+    set resized 0
+    for {set round 1} {$round <= $::eco_slew_rounds} {incr round} {
+        set pins [eco_slew_pins $::eco_slew_bound]
+        set drivers [dict create]
+        foreach pin $pins {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+            }
+        }
+        puts "ECO: slew, round $round: [llength $pins] pins over $::eco_slew_bound ps, [dict size $drivers] drivers"
+        set changed 0
+        dict for {name pin} $drivers {
+            set inst [$::eco_block findInst $name]
+            if {$inst eq "NULL" || [eco_is_clock_cell $inst]} {
+                puts "ECO: slew: $pin is driven by $name, which is not sized here"
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set cell [eco_stronger_cell $master]
+            if {$cell eq ""} {
+                puts "ECO: slew: $pin: $name ($master) has no stronger cell"
+                continue
+            }
+            puts "ECO: slew: $pin: $name from $master to [get_property $cell name]"
+            replace_cell [get_cells $name] $cell
+            incr changed
+            incr resized
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "ECO: $resized drivers sized up for slew, [llength [eco_slew_pins $::eco_slew_bound]] pins over $::eco_slew_bound ps left"
+    return $resized
+}
+
+set ::eco_slew_resized [eco_slew_upsize]
 
 # ----------------------------------------------------------------------------
 # Setup by threshold voltage
 # ----------------------------------------------------------------------------
 
-# Cells on failing setup paths change to the SLVT cell of the same footprint,
-# in place, so that no wire changes. Clock-tree cells and cells whose output
-# has less than ECO_VT_HOLD_SLACK of hold slack are left alone.
-proc eco_slvt_cell {inst} {
-    set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} swapped]} {
-        return ""
-    }
-    return [lindex [get_lib_cells -quiet */$swapped] 0]
-}
-
-proc eco_vt_candidates {margin} {
-    set insts [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
-                          -endpoint_path_count 1] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-                continue
-            }
-            dict set insts [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
-    set candidates {}
-    foreach name [dict keys $insts] {
-        set inst [$::eco_block findInst $name]
-        if {$inst eq "NULL" || [string match "clkbuf*" $name] || [string match "ICG*" [[$inst getMaster] getName]]} {
-            continue
-        }
-        set cell [eco_slvt_cell $inst]
-        if {$cell eq ""} {
-            continue
-        }
-        set clock 0
-        set hold_ok 1
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            if {[[$iterm getNet] getSigType] eq "CLOCK"} {
-                set clock 1
-            }
-            set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]
-            if {$slack < $::eco_vt_hold_slack} {
-                set hold_ok 0
-            }
-        }
-        if {!$clock && $hold_ok} {
-            lappend candidates [list $name $cell]
-        }
-    }
-    return $candidates
-}
-
-# 'margin' is the setup slack (ps) to work to; returns the number of swaps
-proc eco_vt_swap {margin} {
-    set swaps 0
-    for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
-        set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-        if {$worst >= $margin} {
-            break
-        }
-        set candidates [eco_vt_candidates $margin]
-        puts [format "ECO: threshold-voltage swap, round %d: worst setup %.1f ps, %d endpoints below zero, %d cells to SLVT" \
-            $round $worst [sta::endpoint_violation_count max] [llength $candidates]]
-        if {![llength $candidates]} {
-            break
-        }
-        foreach candidate $candidates {
-            lassign $candidate name cell
-            replace_cell [get_cells $name] $cell
-            incr swaps
-        }
-    }
-    puts [format "ECO: %d cells swapped to SLVT in place, worst setup %.1f ps (%d endpoints below zero)" \
-        $swaps [expr {[sta::worst_slack_cmd max] * 1e12}] [sta::endpoint_violation_count max]]
-    return $swaps
-}
-
 set ::eco_vt_swaps [eco_vt_swap $::eco_vt_margin]
-
-# ----------------------------------------------------------------------------
-# Setup
-# ----------------------------------------------------------------------------
-
-# Off by default: on a small test design routed by the same flow, repair_timing -setup at
-# this point stopped at its first move with RSZ-0074 ("Failed to build tree
-# from global routes for pin '_496_/CON' and net '_075_' ...: found route to
-# 1 pins, expected 2"): the resizer rebuilds a changed net from its global
-# route, and the guides of a detail-routed net no longer reach every pin.
-# ECO_REPAIR_SETUP=1 runs it, and the stage fails if it fails.
-if {$::eco_repair_setup} {
-    if {[catch {repair_timing -setup -setup_margin 0 -verbose} message]} {
-        utl::error FLW 985 "ECO: repair_timing -setup failed: $message"
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -533,175 +455,27 @@ if {[catch {check_placement -verbose} message]} {
     utl::error FLW 987 "ECO: check_placement failed after legalization: $message"
 }
 
+set ::eco_edited [eco_report edited]
+
 # ----------------------------------------------------------------------------
-# Reroute what changed
+# Wires off
 # ----------------------------------------------------------------------------
 
-# A kept wire on a net whose pins moved would leave the net open, so the
-# wires of every such net go and the detailed router draws them again
-set ::eco_changed {}
+# Every signal wire and guide goes; eco_grt.tcl and eco_drt.tcl route the
+# block again from pin access on, as the route stage does
+set ::eco_cleared 0
 foreach net [$::eco_block getNets] {
-    if {![eco_needs_route $net]} {
+    if {[$net isSpecial]} {
         continue
     }
-    set name [$net getName]
-    if {[dict exists $::eco_signature $name] && [dict get $::eco_signature $name] eq [eco_net_signature $net]} {
-        continue
-    }
-    lappend ::eco_changed $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: [llength $::eco_changed] nets to reroute"
-
-if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
-    utl::error FLW 988 "ECO: incremental global route failed: $message"
-}
-
-
-set ::eco_drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-file delete -force $::eco_drc_report
-# On a large routed block the ECO's detailed route can stop with DRT-1231
-# (a pin without an access point) on nets that the ECO did not touch. The
-# error carries only its code, so the router's output is kept to read the
-# pin names from. In R26 the stage then removed the wires of the named net
-# only and ran the router again: that run stalled at 243 violations from its
-# sixth pass to its limit of 64, where the route stage had reached zero in
-# nine passes from its guides. The retry therefore removes every signal
-# wire and routes the whole block again from its guides (every routed net
-# of R26's database has them, and the incremental global route renews those
-# of the changed nets). A route that ends with violations gets the same
-# retry once. After that, DRT-1231 removes the named nets' wires, up to
-# ECO_DRT_RETRIES times; any other error, or DRT-1231 without a pin name to
-# act on, ends the stage.
-proc eco_drc_violations {} {
-    if {![file exists $::eco_drc_report]} {
-        return 0
-    }
-    set source [open $::eco_drc_report]
-    set count [regexp -all -line {^\s*violation type:} [read $source]]
-    close $source
-    return $count
-}
-
-proc eco_remove_all_wires {reason} {
-    set count 0
-    foreach net [$::eco_block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {![llength [$net getGuides]]} {
-            utl::error FLW 996 "ECO: net [$net getName] has no guides, so the block cannot be routed again from them."
-        }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr count
+        incr ::eco_cleared
     }
-    puts "ECO: $reason; the wires of $count nets are removed and the detailed router routes the block again from its guides"
+    $net clearGuides
 }
-
-proc eco_detailed_route {} {
-    set_thread_count $::eco_threads
-    set drt_args [list -output_drc $::eco_drc_report -droute_end_iter $::eco_drt_end_iter -verbose 1]
-    set whole_block 0
-    set retries 0
-    while {1} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$drt_args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            set violations [eco_drc_violations]
-            if {$violations == 0 || $whole_block} {
-                return
-            }
-            set whole_block 1
-            eco_remove_all_wires "the detailed route ended with $violations violations"
-            continue
-        }
-        # The detailed router ends in an error when a net is left open (DRT-0206)
-        if {![string match *DRT-1231* $message]} {
-            utl::error FLW 989 "ECO: detailed_route failed ($message); the log above names the pins and nets."
-        }
-        if {!$whole_block} {
-            set whole_block 1
-            eco_remove_all_wires "DRT-1231"
-            continue
-        }
-        if {$retries >= $::eco_drt_retries} {
-            utl::error FLW 989 "ECO: detailed_route failed ($message) after $retries retries; the log above names the pins and nets."
-        }
-        incr retries
-        set nets {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-            set iterm [$::eco_block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {[lsearch -exact $nets [$net getName]] < 0} {
-                lappend nets [$net getName]
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-        if {![llength $nets]} {
-            utl::error FLW 994 "ECO: detailed_route failed with DRT-1231 and no net of a named pin could be found."
-        }
-        puts "ECO: DRT-1231 on [llength $nets] nets ([lrange $nets 0 9]); their wires are removed and the detailed router runs again"
-        lappend ::eco_changed {*}$nets
-    }
-}
-
-if {[llength [eco_unrouted_nets]]} {
-    eco_detailed_route
-} else {
-    puts "ECO: no net to reroute, the detailed router is not run"
-}
-
-# ----------------------------------------------------------------------------
-# Fillers and power
-# ----------------------------------------------------------------------------
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-    filler_placement $::env(FILL_CELLS)
-}
-global_connect
-if {[catch {check_placement -verbose} message]} {
-    utl::error FLW 990 "ECO: check_placement failed after filler placement: $message"
-}
-
-# ----------------------------------------------------------------------------
-# Connectivity
-# ----------------------------------------------------------------------------
-
-# Every net with two pins or more must have a wire, whether or not the ECO
-# touched it
-set ::eco_open [eco_unrouted_nets]
-if {[llength $::eco_open]} {
-    utl::error FLW 991 "ECO: [llength $::eco_open] nets have no wire, for example [lrange $::eco_open 0 9]."
-}
-if {![design_is_routed -verbose]} {
-    utl::error FLW 992 "ECO: design_is_routed finds unrouted nets."
-}
-set ::eco_drc_count [eco_drc_violations]
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-eco_extract
-# The reroute moves wires beyond the changed nets (R26: setup from +6.4 to
-# -2.5 ps on three endpoints). A second swap on the new extraction, in place,
-# needs no routing and leaves the extraction valid.
-if {[llength $::eco_changed]} {
-    incr ::eco_vt_swaps [eco_vt_swap 0]
-}
-set ::eco_after [eco_report after]
-puts [format "ECO: %d nets rerouted, %d delay cells, %d detailed-route violations left (%s), %d s" \
-    [llength $::eco_changed] $::eco_hold_cells $::eco_drc_count \
-    [expr {[file exists $::eco_drc_report] ? $::eco_drc_report : "router not run"}] \
+puts [format "ECO: edits done: %d flip-flops moved to leaf nets, %d delay cells, %d drivers sized for slew, %d SLVT swaps; wires of %d nets removed, %d s" \
+    $::eco_moved_flops $::eco_hold_cells $::eco_slew_resized $::eco_vt_swaps $::eco_cleared \
     [expr {[clock seconds] - $::eco_start}]]
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_place.odb
