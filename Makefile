@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = $(addprefix $(SCRIPTS)/,floorplan.py floorplan_lib.tcl macro_
 PLACE_INPUTS     = flow/place.mk $(addprefix $(SCRIPTS)/,scan_lib.tcl scan_stitch.tcl place_check.tcl gpl_post.tcl)
 CTS_INPUTS       = flow/clock_tree.mk $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl scan_lib.tcl scan_restitch.tcl)
 ROUTE_INPUTS     = flow/route.mk $(addprefix $(SCRIPTS)/,grt_pre.tcl grt_layers.tcl hold_cells.tcl)
-ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl eco_lib.tcl eco_grt.tcl eco_drt.tcl eco_finish.tcl grt_layers.tcl)
+ECO_INPUTS       = $(addprefix $(SCRIPTS)/,eco.tcl eco_lib.tcl eco_drt.tcl eco_finish.tcl grt_layers.tcl)
 FINAL_INPUTS     = flow/final.mk $(addprefix $(SCRIPTS)/,final_pre.tcl)
 
 # key(previous key, files): 16 hex digits of the content hash
@@ -107,15 +107,15 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# The last timing fixes, on the routed database: edits, a fresh route and
-# the in-place fixes after it, each in a session of its own (flow/scripts/eco.tcl)
+# The last timing fixes, on the routed database: edits, the detailed route
+# from the guides and the in-place fixes after it, each in a session of its
+# own (flow/scripts/eco.tcl)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	$(call clear_stamps,eco final)
 	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_grt.tcl 2>&1 | tee $(LOGS)/5_5_eco_grt.log
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_drt.tcl 2>&1 | tee $(LOGS)/5_6_eco_drt.log
-	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_finish.tcl 2>&1 | tee $(LOGS)/5_7_eco_finish.log
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_drt.tcl 2>&1 | tee $(LOGS)/5_5_eco_drt.log
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_finish.tcl 2>&1 | tee $(LOGS)/5_6_eco_finish.log
 	touch $@
 
 final gds: $(STAMPS)/final.$(FINAL_KEY)

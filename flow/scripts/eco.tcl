@@ -3,24 +3,31 @@
 # Timing ECO stage on the routed database: the edits
 # ============================================================================
 
-# The first of four sessions that 'make eco' runs after the route stage:
+# The first of three sessions that 'make eco' runs after the route stage:
 #   eco.tcl         this file: reads 5_route_pre_eco.odb, extracts the routed
-#                   wires, makes the edits below, legalizes and writes
-#                   5_4_eco_place.odb with every signal wire and guide removed;
-#   eco_grt.tcl     pin access and a fresh global route, as the route stage;
-#   eco_drt.tcl     the detailed route, as the route stage;
+#                   wires, makes the edits below, legalizes, renews the global
+#                   route of the nets that the edits touched and writes
+#                   5_4_eco_place.odb with every signal wire removed and every
+#                   guide kept;
+#   eco_drt.tcl     the detailed route of the whole block from those guides,
+#                   in a session of its own, as the route stage routes;
 #   eco_finish.tcl  extraction of the new wires, the in-place threshold-voltage
 #                   swaps for setup and hold, fillers, checks and 5_route.odb.
 #
-# Until R27 the stage rerouted its edits in the same session, incrementally.
-# In R26 and R27 that route stopped with DRT-1231 on a pin of a net that the
-# edits had not touched, and the whole-block reroute from the stored guides
-# that followed stalled (R26 243, R27 222 violations from the sixth pass to
-# the 64th), where the route stage, with pin access and a fresh global route
-# in sessions of their own, reached zero in nine and five passes. The edited
-# placement is therefore routed the way the route stage routes, and every
-# wire is new; what the new wires move in timing is taken back in place by
-# eco_finish.tcl.
+# Until R27 the stage rerouted its edits in the same session. In R26 and R27
+# the incremental detailed route stopped with DRT-1231 on a pin of a net that
+# the edits had not touched, and the reroute of the whole block from its
+# guides that followed, in the same session, stalled (R26 243, R27 222
+# violations from the sixth pass to the 64th), where the route stage, from the
+# same kind of guides in a session of its own, reached zero in nine and five
+# passes. In R28 the edited placement went through pin access and a fresh
+# global route: the detailed route reached zero in eight passes, but the new
+# global route moved setup from +5.3 to -26.1 ps and hold from +7.3 to
+# -32.6 ps (scan inputs in the tracker, whose clock nets had new routes too),
+# more than the in-place swaps can take back. R27's reroute from the old
+# guides had moved setup by 1.2 ps and hold by 3.1 ps. The guides of the
+# untouched nets are therefore kept, clock nets among them, and only the
+# detailed route runs apart.
 #
 # The edits, in order:
 #   1. extract the routed wires, read them for each corner and read the SDC
@@ -125,6 +132,7 @@ proc eco_clock_leaf_net {net} {
     return 1
 }
 
+set ::eco_moved_iterms {}
 proc eco_move_branch_flops {} {
     set moved 0
     foreach net [$::eco_block getNets] {
@@ -172,6 +180,7 @@ proc eco_move_branch_flops {} {
                 [expr {double($best_distance) / [$::eco_block getDbUnitsPerMicron]}]]
             $iterm disconnect
             $iterm connect $best
+            lappend ::eco_moved_iterms $iterm
             incr moved
         }
     }
@@ -204,17 +213,18 @@ if {[catch {repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $:
 proc eco_hold_endpoints {} {
     # Endpoints first, slacks after: a slack query can update the timer and
     # free the path ends still to be read (a crash, signal 11 in
-    # sta::Path::vertex, when the two were mixed in one loop)
+    # sta::Path::vertex, when the two were mixed in one loop). The endpoints
+    # are kept as the timer's pins: their names are not escaped, and until
+    # R28 the lookup by name matched no pin whose name holds a bracket.
     set endpoints {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $::eco_hold_margin -group_path_count 100000 \
                           -endpoint_path_count 1] {
-        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+        lappend endpoints [get_property $path_end endpoint]
     }
     set pins {}
-    foreach name $endpoints {
+    foreach pin $endpoints {
         # Ports have no net to split in front of them here
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" || [get_property $pin slack_max] < $::eco_hold_cell_setup_slack} {
+        if {[get_property $pin is_port] || [get_property $pin slack_max] < $::eco_hold_cell_setup_slack} {
             continue
         }
         lappend pins $pin
@@ -316,25 +326,27 @@ proc eco_slew_upsize {} {
                 continue
             }
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] [list $cell [get_full_name $pin]]
             }
         }
         puts "ECO: slew, round $round: [llength $pins] pins over $::eco_slew_bound ps, [dict size $drivers] drivers"
         set changed 0
-        dict for {name pin} $drivers {
-            set inst [$::eco_block findInst $name]
-            if {$inst eq "NULL" || [eco_is_clock_cell $inst]} {
+        dict for {name driver} $drivers {
+            lassign $driver cell pin
+            set inst [sta::sta_to_db_inst $cell]
+            if {[eco_is_clock_cell $inst]} {
                 puts "ECO: slew: $pin is driven by $name, which is not sized here"
                 continue
             }
             set master [[$inst getMaster] getName]
-            set cell [eco_stronger_cell $master]
-            if {$cell eq ""} {
+            set stronger [eco_stronger_cell $master]
+            if {$stronger eq ""} {
                 puts "ECO: slew: $pin: $name ($master) has no stronger cell"
                 continue
             }
-            puts "ECO: slew: $pin: $name from $master to [get_property $cell name]"
-            replace_cell [get_cells $name] $cell
+            puts "ECO: slew: $pin: $name from $master to [get_property $stronger name]"
+            replace_cell $cell $stronger
             incr changed
             incr resized
         }
@@ -461,9 +473,33 @@ set ::eco_edited [eco_report edited]
 # Wires off
 # ----------------------------------------------------------------------------
 
-# Every signal wire and guide goes; eco_grt.tcl and eco_drt.tcl route the
-# block again from pin access on, as the route stage does
+# The incremental global route gives new guides to the nets that the edits
+# touched; every other net keeps the route stage's
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
+    utl::error FLW 988 "ECO: incremental global route failed: $message"
+}
+
+# The incremental route must have renewed the guides of the leaf nets that
+# took a flip-flop; a guide that misses the flip-flop would leave it open
+foreach iterm $::eco_moved_iterms {
+    set box [[$iterm getInst] getBBox]
+    set covered 0
+    foreach guide [[$iterm getNet] getGuides] {
+        set area [$guide getBox]
+        if {[$area xMin] <= [$box xMax] && [$area xMax] >= [$box xMin] && [$area yMin] <= [$box yMax] && [$area yMax] >= [$box yMin]} {
+            set covered 1
+            break
+        }
+    }
+    if {!$covered} {
+        utl::error FLW 974 "ECO: no guide of [[$iterm getNet] getName] reaches [[$iterm getInst] getName] after the incremental global route."
+    }
+}
+
+# Every signal wire goes; eco_drt.tcl routes the whole block from the guides.
+# A net to route without a guide would be left open, so it ends the stage.
 set ::eco_cleared 0
+set ::eco_unguided {}
 foreach net [$::eco_block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -472,7 +508,12 @@ foreach net [$::eco_block getNets] {
         odb::dbWire_destroy [$net getWire]
         incr ::eco_cleared
     }
-    $net clearGuides
+    if {[eco_needs_route $net] && ![llength [$net getGuides]]} {
+        lappend ::eco_unguided [$net getName]
+    }
+}
+if {[llength $::eco_unguided]} {
+    utl::error FLW 996 "ECO: [llength $::eco_unguided] nets have no guides, for example [lrange $::eco_unguided 0 9]."
 }
 puts [format "ECO: edits done: %d flip-flops moved to leaf nets, %d delay cells, %d drivers sized for slew, %d SLVT swaps; wires of %d nets removed, %d s" \
     $::eco_moved_flops $::eco_hold_cells $::eco_slew_resized $::eco_vt_swaps $::eco_cleared \

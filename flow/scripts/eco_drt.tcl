@@ -3,18 +3,29 @@
 # Timing ECO stage: detailed route of the edited block
 # ============================================================================
 
-# The third session of 'make eco' (see eco.tcl): the detailed router on the
-# fresh global route, with the route stage's arguments, until no violation
-# is left or its limit of 64 passes. Its report stays in
+# The second session of 'make eco' (see eco.tcl): the detailed router on the
+# edited block, from the route stage's guides and the new guides of the nets
+# that the edits touched, with the route stage's arguments, until no
+# violation is left or its limit of 64 passes. Its report stays in
 # 5_route_eco_drc.rpt; a net left open ends the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 5_route.sdc
+load_design 5_4_eco_place.odb 5_route.sdc
 source $::env(FLOW_DIR)/scripts/eco_lib.tcl
 
 # Twelve threads, as the route stage: peak memory 40.6 GB in R27's route
 # stage, of 47 GB; the stage runs alone
 set_thread_count [eco_setting ECO_ROUTE_THREADS 12]
+
+set ::eco_wired 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr ::eco_wired
+    }
+}
+if {$::eco_wired} {
+    utl::error FLW 971 "ECO: 5_4_eco_place.odb still holds the wires of $::eco_wired signal nets."
+}
 
 set ::eco_drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 file delete -force $::eco_drc_report

@@ -194,7 +194,11 @@ proc eco_is_clock_cell {inst} {
 }
 
 # Cells with an output on the paths that find_timing_paths gives for
-# 'delay' (max or min) below 'margin' (ps)
+# 'delay' (max or min) below 'margin' (ps), as the timer's instances. The
+# timer's names are not escaped (u_tracker.slot_live[61]$_SDFF_PN0_), so an
+# instance is never looked up again by its name: until R28 the lookup by name
+# in the database failed on every name with a bracket, and those cells, all
+# the flip-flops among them, were left out of the swaps.
 proc eco_path_cells {delay margin} {
     set insts [dict create]
     foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
@@ -204,21 +208,19 @@ proc eco_path_cells {delay margin} {
             if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
                 continue
             }
-            dict set insts [get_full_name [get_cells -of_objects $pin]] 1
+            set cell [get_cells -of_objects $pin]
+            dict set insts [get_full_name $cell] $cell
         }
     }
-    return [dict keys $insts]
+    return [dict values $insts]
 }
 
-# The lowest slack of 'kind' (slack_max or slack_min) over an instance's
-# signal outputs
-proc eco_output_slack {inst kind} {
+# The lowest slack of 'kind' (slack_max or slack_min) over the signal
+# outputs of the timer's instance 'cell'
+proc eco_output_slack {cell kind} {
     set worst 1e30
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $kind]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin $kind]
         if {$slack ne "" && $slack < $worst} {
             set worst $slack
         }
@@ -228,17 +230,16 @@ proc eco_output_slack {inst kind} {
 
 proc eco_vt_candidates {margin} {
     set candidates {}
-    set block [ord::get_db_block]
-    foreach name [eco_path_cells max $margin] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [eco_is_clock_cell $inst]} {
+    foreach cell [eco_path_cells max $margin] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[eco_is_clock_cell $inst]} {
             continue
         }
-        set cell [eco_vt_cell $inst L SL]
-        if {$cell eq "" || [eco_output_slack $inst slack_min] < $::eco_vt_hold_slack} {
+        set swapped [eco_vt_cell $inst L SL]
+        if {$swapped eq "" || [eco_output_slack $cell slack_min] < $::eco_vt_hold_slack} {
             continue
         }
-        lappend candidates [list $name $cell]
+        lappend candidates [list $cell $swapped]
     }
     return $candidates
 }
@@ -258,8 +259,8 @@ proc eco_vt_swap {margin} {
             break
         }
         foreach candidate $candidates {
-            lassign $candidate name cell
-            replace_cell [get_cells $name] $cell
+            lassign $candidate cell swapped
+            replace_cell $cell $swapped
             incr swaps
         }
     }
@@ -276,23 +277,22 @@ set ::eco_hold_vt_setup_slack [eco_setting ECO_HOLD_VT_SETUP_SLACK 20]
 
 proc eco_hold_vt_swap {margin} {
     set swaps 0
-    set block [ord::get_db_block]
     for {set round 1} {$round <= $::eco_vt_rounds} {incr round} {
         set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
         if {$worst >= $margin} {
             break
         }
         set candidates {}
-        foreach name [eco_path_cells min $margin] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [eco_is_clock_cell $inst]} {
+        foreach cell [eco_path_cells min $margin] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[eco_is_clock_cell $inst]} {
                 continue
             }
-            set cell [eco_vt_cell $inst SL L]
-            if {$cell eq "" || [eco_output_slack $inst slack_max] < $::eco_hold_vt_setup_slack} {
+            set swapped [eco_vt_cell $inst SL L]
+            if {$swapped eq "" || [eco_output_slack $cell slack_max] < $::eco_hold_vt_setup_slack} {
                 continue
             }
-            lappend candidates [list $name $cell]
+            lappend candidates [list $cell $swapped]
         }
         puts [format "ECO: hold swap, round %d: worst hold %.1f ps, %d endpoints below zero, %d cells to LVT" \
             $round $worst [sta::endpoint_violation_count min] [llength $candidates]]
@@ -300,8 +300,8 @@ proc eco_hold_vt_swap {margin} {
             break
         }
         foreach candidate $candidates {
-            lassign $candidate name cell
-            replace_cell [get_cells $name] $cell
+            lassign $candidate cell swapped
+            replace_cell $cell $swapped
             incr swaps
         }
     }
