@@ -70,11 +70,19 @@ set ::eco_hold_cell_rounds [eco_setting ECO_HOLD_CELL_ROUNDS 3]
 # after the route (eco_finish.tcl) works to its own margin
 set ::eco_vt_margin [eco_setting ECO_VT_MARGIN 5]
 # Slew (ps) on the extracted wires at the slow corner from which a driver
-# gets the next drive strength: 90% of the kit's 320 ps
+# gets the next drive strength: about 80% of the kit's 320 ps
 # (default_max_transition of the slow libraries), since the route after the
-# edits draws every wire again
-set ::eco_slew_bound [eco_setting ECO_SLEW_BOUND 288]
+# edits draws every wire again. At 90% (288 ps, R29) the input of place17413,
+# driven by an INVx3 that was under the bound on the old wires, came out at
+# 324.1 ps in sign-off.
+set ::eco_slew_bound [eco_setting ECO_SLEW_BOUND 256]
 set ::eco_slew_rounds [eco_setting ECO_SLEW_ROUNDS 3]
+# A driver with no stronger cell (OA21x2 in R29) gets this buffer behind it
+set ::eco_slew_buffer_name [eco_setting ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_L]
+set ::eco_slew_buffer [lindex [get_lib_cells -quiet */$::eco_slew_buffer_name] 0]
+if {$::eco_slew_buffer eq ""} {
+    utl::error FLW 976 "ECO: buffer $::eco_slew_buffer_name is in no library read; set ECO_SLEW_BUFFER."
+}
 # Half-width (um) of the window around a new cell whose unchanged cells may
 # move when the legalizer finds no site with all of them locked
 set ::eco_dpl_window [eco_setting ECO_DPL_WINDOW 2]
@@ -304,17 +312,7 @@ proc eco_stronger_cell {master_name} {
     return $best
 }
 
-proc eco_slew_pins {bound} {
-    set pins {}
-    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $bound} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
+set ::eco_slew_buffered [dict create]
 proc eco_slew_upsize {} {
     set resized 0
     for {set round 1} {$round <= $::eco_slew_rounds} {incr round} {
@@ -342,7 +340,20 @@ proc eco_slew_upsize {} {
             set master [[$inst getMaster] getName]
             set stronger [eco_stronger_cell $master]
             if {$stronger eq ""} {
-                puts "ECO: slew: $pin: $name ($master) has no stronger cell"
+                if {[dict exists $::eco_slew_buffered $name]} {
+                    puts "ECO: slew: $pin: $name ($master) has no stronger cell and a buffer already"
+                    continue
+                }
+                set buffer "eco_slew_buffer_[dict size $::eco_slew_buffered]"
+                set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]
+                if {[catch {insert_buffer -buffer_cell $::eco_slew_buffer -net $net -buffer_name $buffer \
+                                -net_name "${buffer}_net"} message]} {
+                    utl::error FLW 975 "ECO: buffer behind $name failed: $message"
+                }
+                puts "ECO: slew: $pin: $name ($master) has no stronger cell; $buffer ($::eco_slew_buffer_name) behind it"
+                dict set ::eco_slew_buffered $name 1
+                incr changed
+                incr resized
                 continue
             }
             puts "ECO: slew: $pin: $name from $master to [get_property $stronger name]"
@@ -354,7 +365,7 @@ proc eco_slew_upsize {} {
             break
         }
     }
-    puts "ECO: $resized drivers sized up for slew, [llength [eco_slew_pins $::eco_slew_bound]] pins over $::eco_slew_bound ps left"
+    puts "ECO: $resized drivers sized up or buffered for slew, [llength [eco_slew_pins $::eco_slew_bound]] pins over $::eco_slew_bound ps left"
     return $resized
 }
 
@@ -515,7 +526,7 @@ foreach net [$::eco_block getNets] {
 if {[llength $::eco_unguided]} {
     utl::error FLW 996 "ECO: [llength $::eco_unguided] nets have no guides, for example [lrange $::eco_unguided 0 9]."
 }
-puts [format "ECO: edits done: %d flip-flops moved to leaf nets, %d delay cells, %d drivers sized for slew, %d SLVT swaps; wires of %d nets removed, %d s" \
+puts [format "ECO: edits done: %d flip-flops moved to leaf nets, %d delay cells, %d drivers sized or buffered for slew, %d SLVT swaps; wires of %d nets removed, %d s" \
     $::eco_moved_flops $::eco_hold_cells $::eco_slew_resized $::eco_vt_swaps $::eco_cleared \
     [expr {[clock seconds] - $::eco_start}]]
 

@@ -62,6 +62,8 @@ set ::eco_drc_count [eco_drc_violations $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
 # ----------------------------------------------------------------------------
 
 set ::eco_after [eco_report after]
+set ::eco_slew_over [llength [eco_slew_pins 320]]
+puts "ECO: after the route: $::eco_slew_over pins over the kit's 320 ps of slew on the extracted wires"
 puts [format "ECO: after the route: %d cells back to LVT for hold, %d to SLVT for setup, %d detailed-route violations left, %d s" \
     $::eco_hold_swaps $::eco_vt_swaps $::eco_drc_count [expr {[clock seconds] - $::eco_start}]]
 

@@ -309,3 +309,20 @@ proc eco_hold_vt_swap {margin} {
         $swaps [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::endpoint_violation_count min]]
     return $swaps
 }
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Input pins whose slew at any corner is over 'bound' (ps)
+proc eco_slew_pins {bound} {
+    set pins {}
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $bound} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
