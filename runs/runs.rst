@@ -39,12 +39,13 @@ R26    c28122a    32      final         -2.5       -0.005      -6.1    0        
 R27    8e22cd8    32      final         -9.5       -0.015      +1.9    0         222     15,473 (final)
 R28    b820d52    32      ECO           -16.5      -0.179      -32.6   0         0       \-
 R29    fb4b4c2    32      final         +3.1       0.0         +5.2    0         0       15,495 (final)
+R30    658747c    32      final         +4.7       0.0         +5.4    0         0       15,499 (final)
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
 
 R26 ran synthesis to the clock tree at commit c28122a, global and detailed
@@ -64,7 +65,7 @@ the route stage) and was stopped in the final stage; its figures are the
 ECO stage's own, on its extraction after the new route and the in-place
 swaps, with hold at the fast corner.
 
-R29 also began at the ECO stage from R27's routed database and ran through
+R29 and R30 also began at the ECO stage from R27's routed database and ran through
 the final stage, the project's checks and sign-off in one ``make signoff``;
-its figures are sign-off's (hold at the fast corner), and its DRC figure is
+their figures are sign-off's (hold at the fast corner), and their DRC figure is
 the ECO stage's detailed router's count after the reroute.

@@ -11,20 +11,21 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 
 ![Final layout of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The final layout of run R29: the six 64x256 macros in one row across the middle, each buffer's low and high
+The final layout of run R30: the six 64x256 macros in one row across the middle, each buffer's low and high
 halves facing each other across a pair channel (P in the west, old data at the centre, Q in the east), the fault
 table at the west edge, and the tracker (dark blue) in the north band and in the gap east of the old-data pair.
 
 ## Status
 
-The block is not signed off. The last run with sign-off, R29 (`make signoff` at commit fb4b4c2, which redid the ECO
+The block is not signed off. The last run with sign-off, R30 (`make signoff` at commit 658747c, which redid the ECO
 stage and everything after it on R27's routed database, whose stages have the same inputs), ended SIGNOFF FAIL with
-24 checks passing: slack and clocks failed only on pending rows that nothing fails under any more (setup and
-clock-pin slew, now removed), and electrical is open on one pin 4.1 ps over the signal slew limit at SS. Setup and
-hold pass at every corner (+3.1 ps at SS, +5.2 ps at FF); the ECO stage's reroute ends with zero violations, and
-sign-off's routing, lvs and drc checks pass. Still open: that slew pin, and the clock tree's insertion delay and
-skew (own layout checks). Every miss stands in `signoff/pending` with its figure, cause and attempts. No run of
-this state has yet gone from a clean checkout through every stage, and release 1.0 is not made.
+24 checks passing: slack, clocks and electrical failed only on pending rows that nothing fails under any more (setup,
+clock-pin slew and signal slew), now removed. On R30's layout setup and hold pass at every corner (+4.7 ps at SS,
++5.4 ps at FF), every register clock pin is under 60 ps at TT, no pin is over the slew limit, the ECO stage's reroute
+ends with zero violations, and sign-off's routing, lvs and drc checks pass. Still open: the clock tree's insertion
+delay and skew (own layout checks, in `signoff/pending` with their figures, cause and three attempts). Sign-off has
+not been run again with the renewed list, no run of this state has gone from a clean checkout through every stage,
+and release 1.0 is not made.
 
 ## Targets and measured results
 
@@ -33,25 +34,25 @@ macros' typical-only timing view or on their assumed 4 mW are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup at SS, 833 ps | slack 0 | +3.1 ps (TT +117.3 ps, FF +170.4 ps) | fb4b4c2, R29 |
-| hold at FF | slack 0 | +5.2 ps (SS +11.7 ps, TT +9.0 ps) | fb4b4c2, R29 |
-| detailed routing | no violation | 0 after the route stage's five passes (R27) and after the ECO stage's reroute in six passes | fb4b4c2, R29 |
-| routing, lvs, drc (sign-off) | pass | pass | fb4b4c2, R29 |
-| clock insertion, skew at SS | 400 ps, 60 ps | 508.1 ps, 126.8 ps (final layout; best 485.9 ps, 102.7 ps in R26) | fb4b4c2, R29 |
-| clock-pin slew at TT | 60 ps | 38.3 ps, none over | fb4b4c2, R29 |
-| signal slew | 320 ps | 1 pin over at SS (324.1 ps), none at TT and FF | fb4b4c2, R29 |
-| port-register skew | 41.65 ps | 34.2 ps at SS, 32.4 ps at TT, 33.3 ps at FF | fb4b4c2, R29 |
-| die area | at most 47,001 um2 | 47,000.7 um2, 4.009:1 | fb4b4c2, R29 |
-| SLVT share | at most 32% of cells | 5.23% | fb4b4c2, R29 |
-| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | fb4b4c2, R29 |
-| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | fb4b4c2, R29 |
-| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | fb4b4c2, R29 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | fb4b4c2, R29 |
-| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | fb4b4c2, R29 |
-| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | fb4b4c2, R29 |
-| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | fb4b4c2, R29 |
-| scan | full scan, 32 chains | shift simulation passes through all 32 chains | fb4b4c2, R29 |
-| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | fb4b4c2, R29 |
+| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | 658747c, R30 |
+| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | 658747c, R30 |
+| detailed routing | no violation | 0 after the route stage's five passes (R27) and after the ECO stage's reroute in five passes | 658747c, R30 |
+| routing, lvs, drc (sign-off) | pass | pass | 658747c, R30 |
+| clock insertion, skew at SS | 400 ps, 60 ps | 507.6 ps, 126.4 ps (final layout; best 485.9 ps, 102.7 ps in R26) | 658747c, R30 |
+| clock-pin slew at TT | 60 ps | 38.2 ps, none over | 658747c, R30 |
+| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | 658747c, R30 |
+| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 658747c, R30 |
+| die area | at most 47,001 um2 | 47,000.7 um2, 4.009:1 | 658747c, R30 |
+| SLVT share | at most 32% of cells | 5.27% | 658747c, R30 |
+| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | 658747c, R30 |
+| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | 658747c, R30 |
+| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | 658747c, R30 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 658747c, R30 |
+| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 658747c, R30 |
+| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 658747c, R30 |
+| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | 658747c, R30 |
+| scan | full scan, 32 chains | shift simulation passes through all 32 chains | 658747c, R30 |
+| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | 658747c, R30 |
 
 ## Tools
 
@@ -86,21 +87,17 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
 
 ## Open items
 
-- Signal slew: one pin over 320 ps at SS in R29, the input of `place17413` at 324.1 ps behind an INVx3 with nine
-  loads. The ECO stage sizes up the drivers of pins over its bound on the extracted wires before its reroute, and
-  this one was under the bound then. Next: a lower bound and a buffer behind drivers with no stronger cell (commit
-  658747c, not yet run through sign-off).
-- Clock tree: insertion and skew miss the specification's 400 ps and 60 ps (R29 508.1 ps and 126.8 ps, best R26
+- Clock tree: insertion and skew miss the specification's 400 ps and 60 ps (R30 507.6 ps and 126.4 ps, best R26
   485.9 ps and 102.7 ps). Three changes were judged at the clock-tree stage (runs/r23_clock_tree_leaves.rst,
   runs/r25_clock_gates.rst); the cause is the depth of the stock tree and clock gates on its long wires, and a
   trunk drawn for the long axis has not been built. Wide leaves are split, and the ECO stage moves flip-flops off
-  branch nets, which took every register clock pin under 60 ps at TT (38.3 ps in R29).
+  branch nets, which took every register clock pin under 60 ps at TT (38.2 ps in R30).
 - Flip-flops on branch nets are moved by the ECO stage, not at their cause in the clock-tree stage.
 - Hold before the ECO stage: with hold repaired to 0 ps from the clock tree on (6,650 hold buffers in R27), the
   routed layout read -20.1 ps on 223 endpoints; the ECO stage closes it.
 - The Murphi models need `rumur`, which CI does not install.
-- Release 1.0 needs one `make signoff` from a clean checkout of its commit and `signoff run --release`; R29 began at
-  the ECO stage.
+- Release 1.0 needs one `make signoff` from a clean checkout of its commit and `signoff run --release`; R29 and R30
+  began at the ECO stage.
 - Since commit 2f90ce6 the write-back interlocks on second beats in S0 can no longer fire; they are kept until
   the next RTL change, and their mutants cannot be killed.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
@@ -109,6 +106,7 @@ Make `build/` a link to a folder outside the checkout before running the flow; n
   valid.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
   is a triage aid, not a check.
-- The integration notes (`doc/integration.rst`) give the figures of run R29. Sign-off counts each SRAM macro at
+- The integration notes (`doc/integration.rst`) give the figures of run R29 (R30 differs only in the ECO stage's
+  slew fixes). Sign-off counts each SRAM macro at
   its Liberty power (3.36 to 3.38 mW) plus the 4 mW assumption, so its 105.5 mW holds 23.6 mW more than the 4 mW each
   that the specification assumes.
