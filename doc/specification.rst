@@ -1119,3 +1119,143 @@ layout checks               4:1 outline, 52% utilization at the floorplan, SLVT
 floorplan and scan check    macro row and orientations, keep-outs, pin edges,
                             routing layers, chains traced from port to port
 ==========================  ====================================================
+
+13 As built
+===========
+
+The figures of this section come from run R31, the release run: one ``make
+signoff`` from a clean checkout of commit 6d3c898 with an empty ``build/``
+(runs/r31_release.rst). They are read from its final layout, the floorplan
+and scan check, the layout checks (``flow/scripts/layout_checks.py``) and
+sign-off. Figures that rest on the SRAM macros' typical-only views or on
+their assumed 4 mW are estimates.
+
+13.1 Floorplan
+--------------
+
+The macro row is built as planned in sections 2.2 and 10.1. The macros'
+outlines in the final layout are listed below, in um; the six 64x256 macros
+span y = 30.240 to 77.040.
+
+==============================  ======  ===================  =================
+Macro                           Orient  x                    gap to the west
+==============================  ======  ===================  =================
+``u_fault_table/u_sram``        MY      2.160 to 10.520      0 (core edge)
+``u_sb_p_lo``                   MY      31.536 to 64.786     21.016 (rows)
+``u_sb_p_hi``                   R0      88.776 to 122.026    23.990 (channel)
+``u_odb_lo``                    MY      171.774 to 205.024   49.748
+``u_odb_hi``                    R0      229.068 to 262.318   24.044 (channel)
+``u_sb_q_lo``                   MY      312.066 to 345.316   49.748
+``u_sb_q_hi``                   R0      369.306 to 402.556   23.990 (channel)
+==============================  ======  ===================  =================
+
+The fault-table macro spans y = 32.400 to 74.400. The derived sizes against
+the plan are listed below.
+
+==================================  ===============  ==========================
+Item                                Plan             As built
+==================================  ===============  ==========================
+pair channels                       24 um            23.990, 24.044, 23.990 um
+between neighbouring pairs          49.7 um          49.748 um
+fault table to the P pair           at least 14 um   21.016 um (rows, halo and
+                                    of rows          pin escape)
+east strip                          29.4 um          29.390 um
+rows below and above the macros     26.1, 27.1 um    26.08, 27.07 um
+utilization at the floorplan        52%              51.78%
+utilization of the final layout     (none)           56.38% (15,498.7 um2 of
+                                                     cells, 9,687.7 um2 of
+                                                     macros over 44,676.3 um2)
+standard cells                      about 92,100     99,118 (and 146,307 tap,
+                                                     fill and decap cells)
+SLVT share of cells                 at most 32%      5.27% (5,222 cells)
+==================================  ===============  ==========================
+
+Sign-off counts 76,216 cells without buffers and ties against its bound of
+156,000 (104,000 planned). The final count is 7,018 cells above the estimate
+of section 10.1, which left out the clock tree's 3,354 buffers and 1,307
+dummy loads (13.2).
+
+13.2 Clock tree
+---------------
+
+``core_clk`` enters at x = 0.096, y = 28.188 um on M4. The tree is the flow's
+clock-tree builder with the settings of section 2.3, and its cells in the
+final layout are, as ``flow/scripts/clock_tail.py`` counts them: 3,347 SLVT buffers
+(3,345 ``BUFx12f``, one ``BUFx10`` and one ``BUFx16f``), 1,307 dummy loads,
+the 136 clock gates of the RTL, and the seven SRAM clock buffers (LVT
+``BUFx12f``) beside the macro pins. An ungated register's clock
+passes 17 cells from the pin, a gated register's 12 to 19 with its gate. The
+arrivals at the register clock pins, with the SDC's derates on the extracted
+final layout, are listed below in ps.
+
+==============  ======  ========  =====  ======  =====  ===========  ===========
+Clock           Corner  Earliest  Mean   Latest  Skew   SRAM mean    Worst clock
+                                                                     pin slew
+==============  ======  ========  =====  ======  =====  ===========  ===========
+``core_clk``    SS      381.2     419.6  507.6   126.4  375.3        44.4
+``core_clk``    FF      255.3     290.0  359.8   104.5  263.5        35.6
+``fabric_clk``  SS      72.1      73.7   75.6    3.5    \-           \-
+``fabric_clk``  FF      44.4      46.2   48.5    4.1    \-           \-
+==============  ======  ========  =====  ======  =====  ===========  ===========
+
+The tree misses both targets of section 2.3 at the slow corner: the latest
+arrival is 107.6 ps over 400 ps, and the skew is 66.4 ps over 60 ps. The
+first and the 99th percentile of the register arrivals at the slow corner
+lie at 388.4 and 468.5 ps (80.1 ps apart). The latest percent of the
+registers (191, from 468.5 ps) all belong to the first field groups of 18 of
+the tracker's 64 slots: 50 flip-flops behind one clock gate each, spread
+over about 95 x 70 um of the tracker, most of them 18 or 19 cells from the
+pin (slot 23 at 507.6 ps). The earliest percent (381.2 to 388.4 ps) are
+gated datapath registers of the contexts, operands, products and parity
+queue, 12 or 15 cells from the pin. The figures of this paragraph are printed by
+``flow/scripts/clock_tail.py`` from the layout checks' table of clock pins.
+The SRAMs are clocked
+44.3 ps ahead of the registers' mean at the slow corner (planned about
+60 ps) and 26.5 ps at the fast corner. The worst register clock pin at the
+typical corner is 38.2 ps against sign-off's 60 ps.
+
+13.3 Power grid
+---------------
+
+The grid is built on the layers listed below (section 2.2, and
+``flow/scripts/pdn.tcl``), with ``VDD`` and ``VSS`` stripes in pairs on each
+strap and mesh layer; the pitch is that of one pair.
+
+=====  ===================================  ==========  =========  ========
+Layer  Use                                  Direction   Width      Pitch
+=====  ===================================  ==========  =========  ========
+M1     rails along the rows                 horizontal  0.018 um   0.54 um
+M2     rails over the M1 rails              horizontal  0.018 um   0.54 um
+M5     straps that join the rails           vertical    0.12 um    5.4 um
+M8     mesh                                 horizontal  1.6 um     10.8 um
+M9     mesh and the block's supply pins     vertical    1.6 um     21.6 um
+=====  ===================================  ==========  =========  ========
+
+Each net has 20 M9 stripes, which are its supply pins (Dumaguete-EC
+Integration Notes, section 10.1).
+
+The M5 straps reach the M8 mesh through stacked vias of 8 rows of cuts.
+The static IR drop at the sustained workload is 1.47% on ``VDD`` (10.3 mV)
+and 1.37% on ``VSS`` (9.56 mV), both at the fault table's SRAM, against 3%
+per rail; the block's power is 105.5 mW. Both are estimates (section 10.5).
+
+13.4 Timing margins
+-------------------
+
+The margins that sign-off measured on the final layout are listed below.
+
+==================================  ===============  ===============================
+Item                                Limit            As built
+==================================  ===============  ===============================
+setup, ``func``                     0 ps             +4.7 ps SS, +116.7 TT, +168.4 FF
+hold, ``func``                      0 ps             +5.4 ps FF, +14.2 SS, +9.9 TT
+port-register skew, ``core_clk``    41.65 ps         35.5 ps SS, 33.6 TT, 33.7 FF
+signal slew                         320 ps           305.8 ps SS, 283.5 TT, 292.3 FF
+output capacitance                  23.04 fF         14.79 fF FF
+clock-pin slew at TT                60 ps            38.2 ps
+==================================  ===============  ===============================
+
+The setup margin is thin at the slow corner. The worst path starts at
+``u_tracker.gen_slot[23].u_fields.q[1]``, the latest register of the
+block (13.2), and ends at another slot's counter, so the clock skew of
+13.2 comes off its margin.
