@@ -146,7 +146,10 @@ tree is balanced along the long axis. Its buffers are SLVT ``BUFx12f``. Each
 leaf buffer that drives only flip-flops stands at the centre of its
 flip-flops: the trees below the clock gates follow a grid of branch points
 over the whole gated register, which spans the datapath, and left some leaf
-buffers 70 to 90 um from their flip-flops. The SRAM clock pins are taken off the
+buffers 70 to 90 um from their flip-flops. Before the leaf buffers move, each
+leaf net whose flip-flops span more than 40 um (half perimeter) is split at
+the median of its longer axis onto a copy of its buffer, on the same parent
+net, until none is wider. The SRAM clock pins are taken off the
 net before the tree is built. Afterwards each joins, through a clock buffer
 of its own beside the pin, the net nearest to it among those that feed the
 clock gates, which lies ahead of the gates and their subtrees. The macros
@@ -1124,8 +1127,8 @@ floorplan and scan check    macro row and orientations, keep-outs, pin edges,
 ===========
 
 The figures of this section come from run R31, the release run: one ``make
-signoff`` from a clean checkout of commit 6d3c898 with an empty ``build/``
-(runs/r31_release.rst). They are read from its final layout, the floorplan
+signoff`` from a clean checkout of commit 6d3c898 with an empty ``build/``,
+whose record lists the run in full. They are read from its final layout, the floorplan
 and scan check, the layout checks (``flow/scripts/layout_checks.py``) and
 sign-off. Figures that rest on the SRAM macros' typical-only views or on
 their assumed 4 mW are estimates.
@@ -1209,6 +1212,13 @@ pin (slot 23 at 507.6 ps). The earliest percent (381.2 to 388.4 ps) are
 gated datapath registers of the contexts, operands, products and parity
 queue, 12 or 15 cells from the pin. The figures of this paragraph are printed by
 ``flow/scripts/clock_tail.py`` from the layout checks' table of clock pins.
+The latest register's clock passes the pin and three wire repeaters
+(92.2 ps), the tree's root (33.6 ps), eight delay buffers of the tree
+builder (149.7 ps), three tree levels (72.1 ps), its clock gate (27.9 ps)
+and the gate's subtree (132.1 ps); the earliest register's passes three
+delay buffers (51.1 ps) and a subtree of 92.8 ps. The delay buffers were
+sized by the builder before the stage's own leaf splits and moves
+(section 2.3) lengthened the wires below the slot field gates.
 The SRAMs are clocked
 44.3 ps ahead of the registers' mean at the slow corner (planned about
 60 ps) and 26.5 ps at the fast corner. The worst register clock pin at the

@@ -3,7 +3,7 @@ R31 Release run
 =====================================================================
 
 Run: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a clean clone of
-commit 6d3c898 beside the project's lock, with ``build/`` a link to an empty
+commit 6d3c898, with ``build/`` a link to an empty
 folder outside the checkout, in one pass from synthesis through the ECO
 stage, the final stage, the hand-off views, the project's checks and
 sign-off with the release bars. This is the release run of release 1.0: the
@@ -95,6 +95,40 @@ The latest percent of the registers all belong to the first field groups
 of 18 of the tracker's 64 slots, whose 50 flip-flops each spread over about
 95 x 70 um; the earliest percent are gated datapath registers.
 
+The clock paths of the latest and the earliest register, from
+``report_checks -path_delay max -from PIN/CLK -format full_clock_expanded``
+in a session with the slow libraries, the final database, the functional
+SDC with ``clock_tree_built`` set and the final SPEF (launch arrivals with
+the late derate), split as listed below, in ps.
+
+==================================  ================  ==================
+Part of the path                    slot 23 field     parity queue entry
+                                    ``q[1]``          1, ``stored[70]``
+==================================  ================  ==================
+pin and three wire repeaters        92.2              92.2
+tree root                           33.6              33.6
+delay buffers of the builder        149.7 (eight)     51.1 (three)
+tree levels 1, 2 and leaf           72.1              82.2
+clock gate                          27.9              29.3
+gated subtree, to the clock pin     132.1 (two)       92.8 (four)
+arrival                             507.6             381.2
+==================================  ================  ==================
+
+Of the 126.4 ps between them, 98.6 ps are the builder's delay buffers and
+39.3 ps the gated subtree (the tree levels and the gate take 11.5 ps back). The slot field group's subtree is the gate's
+buffer ``clkbuf_0`` driving 14 leaf buffers, which the clock-tree stage's
+own steps made after the builder had run: the split of leaf
+nets wider than 40 um (R27) added copies of the leaf buffer beside it on
+``clkbuf_0``'s net, and the move of each leaf buffer to the centre of its
+flip-flops (R23) drew them apart. ``clkbuf_0`` then drives 84.3 fF over
+the slot's 95 x 70 um, and its leaf arrives 105.5 ps after it. The builder's
+eight delay buffers on this branch predate those steps, so they cannot
+count the later wire. Both steps were made for clock-pin slew, which they and the ECO stage's
+moves brought from 182.3 ps (R22) to 38.2 ps at the typical corner; and they left the slot
+field groups late. Balancing again after them (taking out
+delay buffers above the slot field gates, or rebuilding the gated subtrees
+with the final leaf positions) has not been tried.
+
 Sign-off
 ========
 
@@ -102,8 +136,7 @@ Sign-off
 SIGNOFF PASS: 29 checks passed, and five were not applicable with their
 reasons (nothing is frozen, the kit has no antenna rules, no rebuilt view is
 listed, no macro is a hardened block, no ``[[fault]]`` is listed). The lock
-check compared the project's copy of the limits with the lock (the clone sat
-beside it). The record check found every figure equal to
+check compared the project's copy of the locked limits and passed. The record check found every figure equal to
 ``runs/signoff.csv``, which R30 had written, so that file holds R31's
 figures too.
 

@@ -21,7 +21,8 @@ pair.
 Release 1.0 is the commit tagged `release-1.0`. Its design, flow and checks are those of commit 6d3c898, and
 every figure below comes from run R31: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean checkout
 of 6d3c898 with an empty `build/` (`runs/r31_release.rst`). The commits after 6d3c898 change only the documents,
-the run records and `flow/scripts/clock_tail.py`, a triage script that no stage or check runs.
+the run records and scripts that no stage or check runs: `flow/scripts/clock_tail.py` (clock arrival triage) and,
+after the release, `flow/scripts/cts_rebalance.tcl` (the clock-tree trial of run R32).
 
 R31's sign-off step ended **SIGNOFF PASS** under the release bars: 29 checks pass, among them routing, lvs,
 drc, setup and hold at every corner, the clock checks, electrical, power, IR drop and the record check (every figure
@@ -103,9 +104,13 @@ about 40 GB, so nothing else should run beside it.
 
 - Clock tree: insertion delay and skew miss the specification's 400 ps and 60 ps (R31: 507.6 ps and 126.4 ps;
   best 485.9 ps and 102.7 ps in R26). Three changes were judged at the clock-tree stage
-  (`runs/r23_clock_tree_leaves.rst`, `runs/r25_clock_gates.rst`). The cause is the stock tree's depth (port
-  repeaters, balance buffers and eight levels ahead of the gates) and the gated subtrees of the tracker's slot
-  fields, whose flip-flops spread over the tracker; a trunk drawn for the long axis has not been built.
+  (`runs/r23_clock_tree_leaves.rst`, `runs/r25_clock_gates.rst`). On R31's final layout the latest register's clock
+  passes the pin's repeaters (92 ps), the builder's delay buffers (150 ps) and the gated subtree of a tracker slot
+  field group, whose flip-flops spread over the tracker (132 ps); 98.6 ps of the skew are those delay buffers,
+  sized before the clock-tree stage's own leaf splits and moves; a fourth trial
+  (`runs/r32_rebalance_trial.rst`, not in the flow) took 31 of them out again at the clock-tree stage (latest
+  arrival 484.5 to 467.0 ps, skew 97.7 to 80.1 ps at placement parasitics). A trunk drawn for the long axis has not
+  been built.
 - Flip-flops on branch nets of the clock tree are moved by the ECO stage, not at their cause in the clock-tree
   stage.
 - Since commit 2f90ce6 the write-back interlocks on second beats in S0 can no longer fire; they are kept until
