@@ -51,6 +51,41 @@ flip-flops and the chains above the tracker's slot field gates. The other
 earliest one. The SRAM clock pins are not held to that floor. The slack figures are before any repair; in the stage the
 change would come before the timing repair that follows the tree.
 
+In the stage
+============
+
+The same procedure ran once more inside the clock-tree stage, in a scratch
+clone of commit 811c39d whose ``flow/scripts/cts_post.tcl`` sourced it
+after the constraints had been read against the built tree (and read them
+again after it), with R31's placement (``make cts NUM_CORES=6``, 25
+minutes). It took out the same 31 buffers; the stage's repair followed.
+``flow/scripts/layout_checks.py`` on the two stage databases (placement
+parasitics):
+
+=============================  ===================  ===================
+Item                           R31 clock-tree       D in the stage
+                               stage
+=============================  ===================  ===================
+core_clk SS earliest / mean /  386.8 / 430.4 /      386.9 / 416.3 /
+latest                         484.5 ps             467.0 ps
+core_clk skew, SS              97.7 ps              80.1 ps
+core_clk FF earliest / mean /  264.3 / 296.4 /      262.0 / 287.1 /
+latest                         336.8 ps             331.7 ps
+core_clk skew, FF              72.5 ps              69.7 ps
+SRAM clock mean, SS            382.5 ps             360.1 ps
+hold endpoints under 0 ps      669 scan, 2,914      649 scan, 2,692
+before repair                  other                other
+hold buffers of the repair     6,650                5,290
+setup after the repair         0.0 ps (WNS)         -1.01 ps (TNS -2.89)
+SLVT cells                     4.51%                4.50%
+=============================  ===================  ===================
+
+The hold repair needed 1,360 fewer buffers, and the setup repair stopped
+1.01 ps short of zero, against its 15 ps margin. The SRAMs are clocked
+56.2 ps ahead of the registers' mean instead of 47.9 ps; the procedure
+does not hold their pins to its floor. Nothing after the clock-tree
+stage was run.
+
 D takes 17.5 ps from the latest arrival and 17.6 ps from the skew at the
 clock-tree stage, which is not enough for the specification's 400 ps and
 60 ps (Dumaguete-EC Specification, section 2.3). On R31 the final layout's
