@@ -80,8 +80,18 @@ set ::eco_slew_bound [eco_setting ECO_SLEW_BOUND 256]
 # pins still over the bound, and 26 of its loads came out at up to 352 ps
 # after the route; eight rounds reach BUFx24 from BUFx4f.
 set ::eco_slew_rounds [eco_setting ECO_SLEW_ROUNDS 8]
-# A driver with no stronger cell (OA21x2 in R29) gets this buffer behind it
+# A driver with no stronger cell that is weaker than this buffer (OA21x2 in
+# R29) gets one behind it. A driver at least as strong has its loads split
+# into groups, each driven by one such buffer placed at the group's centre,
+# and keeps the group nearest to it. In R34 the first rule alone put one
+# BUFx6f behind each of three BUFx24 drivers of the scan-enable tree, each
+# with 67 SE loads of clock gates and their copies over 52 x 36 um, and six
+# of those pins came out at up to 323.5 ps at SS.
 set ::eco_slew_buffer_name [eco_setting ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_L]
+# A group of a split net: at most this many loads within this half-perimeter
+# (um); a net within both is small
+set ::eco_split_loads [eco_setting ECO_SLEW_SPLIT_LOADS 12]
+set ::eco_split_span [eco_setting ECO_SLEW_SPLIT_SPAN 30]
 set ::eco_slew_buffer [lindex [get_lib_cells -quiet */$::eco_slew_buffer_name] 0]
 if {$::eco_slew_buffer eq ""} {
     utl::error FLW 976 "ECO: buffer $::eco_slew_buffer_name is in no library read; set ECO_SLEW_BUFFER."
@@ -230,6 +240,105 @@ proc eco_stronger_cell {master_name} {
     return $best
 }
 
+# Location (dbu) of a pin: the centre of its shapes, or its cell's origin
+proc eco_pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Half-perimeter (dbu) of a list of {pin x y}
+proc eco_span {loads} {
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# Splits a list of {pin x y} in halves across its longer side until each
+# group holds at most ::eco_split_loads loads within ::eco_split_span
+proc eco_split_groups {loads dbu} {
+    if {[llength $loads] <= 1 || ([llength $loads] <= $::eco_split_loads \
+            && [eco_span $loads] <= $::eco_split_span * $dbu)} {
+        return [list $loads]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [eco_split_groups [lrange $sorted 0 [expr {$half - 1}]] $dbu] \
+                [eco_split_groups [lrange $sorted $half end] $dbu]]
+}
+
+# Splits the loads of a driver that has no stronger cell and is at least as
+# strong as ::eco_slew_buffer into groups, each behind a new such buffer at
+# the group's centre; the group nearest to the driver stays on it. Returns
+# the number of buffers inserted: 0 for a weaker driver (a buffer far from it
+# would leave it a long wire) and for a small net.
+proc eco_slew_split {name cell master} {
+    set driver_drive [eco_drive $master]
+    set buffer_drive [eco_drive $::eco_slew_buffer_name]
+    if {$driver_drive eq "" || [lindex $driver_drive 2] < [lindex $buffer_drive 2]} {
+        return 0
+    }
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    set net [get_nets -of_objects $output]
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend loads [list $pin {*}[eco_pin_xy $pin]]
+    }
+    set groups [eco_split_groups $loads $dbu]
+    if {[llength $groups] < 2} {
+        return 0
+    }
+    lassign [eco_pin_xy $output] dx dy
+    set keep -1
+    set best ""
+    set index 0
+    foreach group $groups {
+        set distance 0
+        foreach load $group {
+            set distance [expr {$distance + abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
+        }
+        set distance [expr {$distance / double([llength $group])}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set keep $index
+        }
+        incr index
+    }
+    set inserted 0
+    set index 0
+    foreach group $groups {
+        if {$index != $keep} {
+            set buffer "eco_slew_split_[dict size $::eco_slew_buffered]_$index"
+            set pins [lmap load $group {lindex $load 0}]
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            if {[catch {insert_buffer -buffer_cell $::eco_slew_buffer -net $net -load_pins $pins \
+                            -buffer_name $buffer -net_name "${buffer}_net"} inserted_cell]} {
+                utl::error FLW 974 "ECO: buffer $buffer on a group of $name's loads failed: $inserted_cell"
+            }
+            # insert_buffer makes the name unique and returns the cell
+            set inst [sta::sta_to_db_inst $inserted_cell]
+            if {$inst eq "" || $inst eq "NULL"} {
+                utl::error FLW 973 "ECO: buffer $buffer on a group of $name's loads is not in the block"
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            puts [format "ECO: slew: %s: %d loads within %.1f um behind %s at (%.1f, %.1f)" $name [llength $group] \
+                      [expr {[eco_span $group] / double($dbu)}] [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr inserted
+        }
+        incr index
+    }
+    return $inserted
+}
+
 set ::eco_slew_buffered [dict create]
 proc eco_slew_upsize {} {
     set resized 0
@@ -260,6 +369,14 @@ proc eco_slew_upsize {} {
             if {$stronger eq ""} {
                 if {[dict exists $::eco_slew_buffered $name]} {
                     puts "ECO: slew: $pin: $name ($master) has no stronger cell and a buffer already"
+                    continue
+                }
+                set split [eco_slew_split $name $cell $master]
+                if {$split} {
+                    puts "ECO: slew: $pin: $name ($master) has no stronger cell; $split groups of its loads behind new buffers"
+                    dict set ::eco_slew_buffered $name 1
+                    incr changed
+                    incr resized
                     continue
                 }
                 set buffer "eco_slew_buffer_[dict size $::eco_slew_buffered]"
