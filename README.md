@@ -35,8 +35,11 @@ corner. Its sign-off ended **SIGNOFF FAIL** on signal slew at the 26 loads of on
 with the ECO stage's slew step running eight rounds instead of three) fixed that net and wrote its figures to
 `runs/signoff.csv`, but its sign-off failed on six `SE` pins of clock-gate copies at 323.5 ps (the step put a
 `BUFx6f` behind `BUFx24` drivers of the `scan_en` tree); every other check passed, the layout checks among them
-(378.7 ps, 42.1 ps). HEAD's flow is not released; release 1.1 waits for that fix and one clean `make signoff` with
-the release bars.
+(378.7 ps, 42.1 ps). Commit 3a08bd9 splits such a driver's loads among buffers at the loads' groups, and run R35
+(its ECO stage and sign-off from R33's routed database, `runs/r35_eco_split.rst`) ended **SIGNOFF PASS** with
+every project check passing: no pin over 320 ps of slew (worst 282.6 ps at SS), setup +5.3 ps at SS, hold +2.0 ps at
+FF, `core_clk` 378.1 ps latest and 42.9 ps of skew at SS. HEAD's flow is not released yet; release 1.1 waits for
+one clean `make signoff` of it with the release bars.
 
 ## Targets and measured results
 
@@ -105,11 +108,12 @@ about 40 GB, so nothing else should run beside it.
 
 ## Open items
 
-- Release 1.1: HEAD's clock tree meets the specification's insertion delay and skew (R33, R34), but no `make signoff`
-  of it has passed: R34 misses signal slew on six `SE` pins (323.5 ps), where the ECO stage's slew step put a weaker
-  buffer behind a `BUFx24`. The row of `signoff/pending` gives the state.
-- The flow's own timing reads -12.8 ps after the ECO stage's reroute on the `SE` pins of 23 clock-gate copies
-  (`set_max_delay` from `scan_en`, which sign-off's modes hold constant); it is not repaired. The SRAMs are clocked
+- Release 1.1: HEAD's flow passes every check in R35, which began from R33's routed database; no clean
+  `make signoff` of it with the release bars has been recorded yet. `signoff/pending` is empty, since no check of
+  sign-off fails in R35.
+- The flow's own timing read -12.8 ps (R33) and -85.7 ps (R34) after the ECO stage's reroute on the `SE` pins of
+  clock-gate copies (`set_max_delay` from `scan_en`, which sign-off's modes hold constant); in R35 its worst slack is
+  +5.25 ps. The SRAMs are clocked
   65.3 ps ahead of the registers' mean at the slow corner (R31: 44.3 ps), and the tree does not bound that lead.
 - Since commit 2f90ce6 the write-back interlocks on second beats in S0 can no longer fire; they are kept until
   the next RTL change, and their mutants cannot be killed.
