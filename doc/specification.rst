@@ -1071,9 +1071,11 @@ the testbench measures.
 The flow's final report also prints a static drop, which is not this
 check. It uses the flow's default switching activity for every net, the
 slow corner's libraries (whose leakage is several times the typical
-corner's) and the macros' own Liberty power. In release 1.0 (run R31) it
-printed 4.23% on ``VDD`` (26.6 mV) and 4.36% on ``VSS`` (27.4 mV) at
-183 mW, against sign-off's 1.47% and 1.37% at 105.5 mW. The flow's figure
+corner's) and the macros' own Liberty power. In release 1.1 (run R36) it
+printed 4.11% on ``VDD`` (25.9 mV) and 4.06% on ``VSS`` (25.6 mV) at
+176 mW, against sign-off's 1.47% and 1.36% at 99.7 mW; in release 1.0
+(run R31), 4.23% and 4.36% at 183 mW, against 1.47% and 1.37% at
+105.5 mW. The flow's figure
 describes a block whose every net toggles at the default rate, above the
 sustained workload's activity, and serves only as a bound on the grid.
 
@@ -1174,12 +1176,14 @@ floorplan and scan check    macro row and orientations, keep-outs, pin edges,
 13 As built
 ===========
 
-The figures of this section come from run R31, the release run: one ``make
-signoff`` from a clean checkout of commit 6d3c898 with an empty ``build/``,
-whose record lists the run in full. They are read from its final layout, the floorplan
-and scan check, the layout checks (``flow/scripts/layout_checks.py``) and
-sign-off. Figures that rest on the SRAM macros' typical-only views or on
-their assumed 4 mW are estimates.
+The figures of this section come from run R36, the release run of
+release 1.1: one ``make signoff`` from a clean checkout of commit 6079fc3
+with an empty ``build/``, whose record lists the run in full. They are read
+from its final layout, the floorplan and scan check, the layout checks
+(``flow/scripts/layout_checks.py``) and sign-off. Figures that rest on the
+SRAM macros' typical-only views or on their assumed 4 mW are estimates.
+Release 1.0 (run R31, commit 6d3c898) had the same floorplan and placement
+and the flow's clock-tree builder; its figures are given where they differ.
 
 13.1 Floorplan
 --------------
@@ -1213,18 +1217,21 @@ fault table to the P pair           at least 14 um   21.016 um (rows, halo and
 east strip                          29.4 um          29.390 um
 rows below and above the macros     26.1, 27.1 um    26.08, 27.07 um
 utilization at the floorplan        52%              51.78%
-utilization of the final layout     (none)           56.38% (15,498.7 um2 of
+utilization of the final layout     (none)           55.15% (14,952.2 um2 of
                                                      cells, 9,687.7 um2 of
-                                                     macros over 44,676.3 um2)
-standard cells                      about 92,100     99,118 (and 146,307 tap,
-                                                     fill and decap cells)
-SLVT share of cells                 at most 32%      5.27% (5,222 cells)
+                                                     macros over 44,676.3 um2;
+                                                     R31 56.38%)
+standard cells                      about 92,100     93,403 (and 146,378 tap,
+                                                     fill and decap cells;
+                                                     R31 99,118)
+SLVT share of cells                 at most 32%      3.37% (3,150 cells; R31
+                                                     5.27%)
 ==================================  ===============  ==========================
 
 Sign-off counts 76,216 cells without buffers and ties against its bound of
-156,000 (104,000 planned). The final count is 7,018 cells above the estimate
-of section 10.1, which left out the clock tree's 3,354 buffers and 1,307
-dummy loads (13.2).
+156,000 (104,000 planned). The final count is 1,303 cells above the estimate
+of section 10.1. It holds the clock trees' 2,431 cells (13.2) and 4,366 hold
+buffers; R31 had 4,797 clock-tree cells and 8,177 hold buffers.
 
 13.2 Clock tree
 ---------------
@@ -1263,65 +1270,60 @@ takes every clock wire as M5, overstates the trunk and band wires
 (127.7 ps from the pin to the root's output on the final layout, 141.4 ps
 at the stage), while the spread grows by 14.5 ps. The stage's budget for
 this tree is therefore 411 ps latest and 45 ps spread, with R33's loss
-carried, and T8 is inside it. The latest and the earliest register of R33
-split as listed below, in ps, on its final layout.
+carried, and T8 is inside it. R36 builds the same tree, and its final
+layout differs from R33's by the ECO stage's edits. Its latest and earliest
+register split as listed below, in ps, on its final layout.
 
 ================================  ===============  ===============
 Part                              Latest           Earliest
 ================================  ===============  ===============
-pin, trunk and root               127.7            127.7
-two band levels and the tap       122.4            107.8
-two local levels                  88.2             70.9
-leaf driver and leaf wire         40.9 (gate)      29.4 (buffer)
-arrival                           379.2            335.8
+pin, trunk and root               127.0            127.0
+two band levels and the tap       120.6            108.2
+two local levels                  85.6             70.7
+leaf driver and leaf wire         45.1 (gate)      29.3 (buffer)
+arrival                           378.1            335.2
 ================================  ===============  ===============
 
-The other figures of this section are R31's, the release run of
-release 1.0, whose tree was the flow's builder.
-
-
-``core_clk`` enters at x = 0.096, y = 28.188 um on M4. The tree is the flow's
-clock-tree builder with the settings of section 2.3, and its cells in the
-final layout are, as ``flow/scripts/clock_tail.py`` counts them: 3,347 SLVT buffers
-(3,345 ``BUFx12f``, one ``BUFx10`` and one ``BUFx16f``), 1,307 dummy loads,
-the 136 clock gates of the RTL, and the seven SRAM clock buffers (LVT
-``BUFx12f``) beside the macro pins. An ungated register's clock
-passes 17 cells from the pin, a gated register's 12 to 19 with its gate. The
-arrivals at the register clock pins, with the SDC's derates on the extracted
-final layout, are listed below in ps.
+``core_clk`` enters at x = 0.096, y = 28.188 um on M4. Every register's
+clock passes nine cells from the pin: the buffer at the pin, the trunk's
+repeaters and the root, two band levels and a tap, two local levels and its
+leaf driver, which is a copy of its clock gate or a leaf buffer
+(section 2.3). The clock trees' cells in the final layout are, as
+``flow/scripts/clock_tail.py`` counts them: 1,504 clock gates (the 136 of
+the RTL and 1,368 copies), 906 SLVT buffers (436 ``BUFx12f``, 309 ``BUFx8``,
+156 ``BUFx10`` and five ``BUFx16f``), the seven SRAM clock buffers (LVT
+``BUFx12f``) and the 14 dummy loads of ``fabric_clk``'s tree: 2,431 cells,
+against R31's 4,797 (3,347 buffers, 1,307 dummy loads, 136 gates and seven
+SRAM clock buffers). The arrivals at the register clock pins, with the
+SDC's derates on the extracted final layout, are listed below in ps.
 
 ==============  ======  ========  =====  ======  =====  ===========  ===========
 Clock           Corner  Earliest  Mean   Latest  Skew   SRAM mean    Worst clock
                                                                      pin slew
 ==============  ======  ========  =====  ======  =====  ===========  ===========
-``core_clk``    SS      381.2     419.6  507.6   126.4  375.3        44.4
-``core_clk``    FF      255.3     290.0  359.8   104.5  263.5        35.6
-``fabric_clk``  SS      72.1      73.7   75.6    3.5    \-           \-
-``fabric_clk``  FF      44.4      46.2   48.5    4.1    \-           \-
+``core_clk``    SS      335.2     352.6  378.1   42.9   287.8        65.4
+``core_clk``    FF      236.4     249.7  265.8   29.4   208.1        37.9
+``fabric_clk``  SS      72.2      73.7   75.9    3.7    \-           \-
+``fabric_clk``  FF      44.6      46.3   48.8    4.2    \-           \-
 ==============  ======  ========  =====  ======  =====  ===========  ===========
 
-The tree misses both targets of section 2.3 at the slow corner: the latest
-arrival is 107.6 ps over 400 ps, and the skew is 66.4 ps over 60 ps. The
-first and the 99th percentile of the register arrivals at the slow corner
-lie at 388.4 and 468.5 ps (80.1 ps apart). The latest percent of the
-registers (191, from 468.5 ps) all belong to the first field groups of 18 of
-the tracker's 64 slots: 50 flip-flops behind one clock gate each, spread
-over about 95 x 70 um of the tracker, most of them 18 or 19 cells from the
-pin (slot 23 at 507.6 ps). The earliest percent (381.2 to 388.4 ps) are
-gated datapath registers of the contexts, operands, products and parity
-queue, 12 or 15 cells from the pin. The figures of this paragraph are printed by
-``flow/scripts/clock_tail.py`` from the layout checks' table of clock pins.
-The latest register's clock passes the pin and three wire repeaters
-(92.2 ps), the tree's root (33.6 ps), eight delay buffers of the tree
-builder (149.7 ps), three tree levels (72.1 ps), its clock gate (27.9 ps)
-and the gate's subtree (132.1 ps); the earliest register's passes three
-delay buffers (51.1 ps) and a subtree of 92.8 ps. The delay buffers were
-sized by the builder before the stage's own leaf splits and moves
-(section 2.3) lengthened the wires below the slot field gates.
-The SRAMs are clocked
-44.3 ps ahead of the registers' mean at the slow corner (planned about
-60 ps) and 26.5 ps at the fast corner. The worst register clock pin at the
-typical corner is 38.2 ps against sign-off's 60 ps.
+The tree meets both targets of section 2.3 at the slow corner: the latest
+arrival is 21.9 ps under 400 ps, and the skew 17.1 ps under 60 ps (R31:
+507.6 and 126.4 ps). The first and the 99th percentile of the register
+arrivals at the slow corner lie at 338.2 and 370.6 ps (32.4 ps apart; R31
+80.1 ps). The latest percent of the registers (191, from 370.6 ps) lie
+behind 19 leaf drivers, most of them gates of the data and parity queues'
+entries in the south band below and east of the old-data pair; the latest
+is a gate of parity queue entry 1, chunk 1. The earliest percent (335.2 to 338.2 ps)
+are 165 ungated registers in the north-east corner and three clusters of
+the egress and the multiplier array. The figures of this paragraph are
+printed by ``flow/scripts/clock_tail.py`` from the layout checks' table of
+clock pins. The SRAMs are clocked 64.8 ps ahead of the registers' mean at
+the slow corner and 41.6 ps at the fast corner (R31 44.3 and 26.5 ps), a
+lead that the tree does not bound (Dumaguete-EC Design Review, finding C6);
+setup and hold on the macros' paths pass at every corner. The worst
+register clock pin at the typical corner is 46.2 ps against sign-off's
+60 ps.
 
 13.3 Power grid
 ---------------
@@ -1345,8 +1347,9 @@ Integration Notes, section 10.1).
 
 The M5 straps reach the M8 mesh through stacked vias of 8 rows of cuts.
 The static IR drop at the sustained workload is 1.47% on ``VDD`` (10.3 mV)
-and 1.37% on ``VSS`` (9.56 mV), both at the fault table's SRAM, against 3%
-per rail; the block's power is 105.5 mW. Both are estimates (section 10.5).
+and 1.36% on ``VSS`` (9.55 mV), both at the fault table's SRAM, against 3%
+per rail; the block's power is 99.7 mW (R31: 1.47% and 1.37% at
+105.5 mW). Both are estimates (section 10.5).
 
 13.4 Timing margins
 -------------------
@@ -1356,15 +1359,15 @@ The margins that sign-off measured on the final layout are listed below.
 ==================================  ===============  ===============================
 Item                                Limit            As built
 ==================================  ===============  ===============================
-setup, ``func``                     0 ps             +4.7 ps SS, +116.7 TT, +168.4 FF
-hold, ``func``                      0 ps             +5.4 ps FF, +14.2 SS, +9.9 TT
-port-register skew, ``core_clk``    41.65 ps         35.5 ps SS, 33.6 TT, 33.7 FF
-signal slew                         320 ps           305.8 ps SS, 283.5 TT, 292.3 FF
-output capacitance                  23.04 fF         14.79 fF FF
-clock-pin slew at TT                60 ps            38.2 ps
+setup, ``func``                     0 ps             +5.3 ps SS, +132.8 TT, +191.7 FF
+hold, ``func``                      0 ps             +2.0 ps FF, +8.6 SS, +6.7 TT
+port-register skew, ``core_clk``    41.65 ps         16.4 ps SS, 12.7 TT, 12.2 FF
+signal slew                         320 ps           282.6 ps SS, 259.0 TT, 267.4 FF
+output capacitance                  23.04 fF         14.70 fF FF
+clock-pin slew at TT                60 ps            46.2 ps
 ==================================  ===============  ===============================
 
-The setup margin is thin at the slow corner. The worst path starts at
-``u_tracker.gen_slot[23].u_fields.q[1]``, the latest register of the
-block (13.2), and ends at another slot's counter, so the clock skew of
-13.2 comes off its margin.
+Release 1.0 (R31) had +4.7 ps of setup at SS and +5.4 ps of hold at FF,
+35.5 ps of port-register skew at SS and 38.2 ps of clock-pin slew at TT.
+Both timing margins are thin: the ECO stage repairs hold to 8 ps and setup
+to 5 ps before its reroute, and the reroute moves them by a few ps.

@@ -97,6 +97,6 @@ IR drop                  \-                              1.47% VDD, 1.36% VSS
 
 R35's flow is that of the release candidate 3a08bd9, and its databases up
 to the route are those that a clean run of 3a08bd9 rebuilds, so R35 stands
-for the release run's ECO stage and sign-off. The release run itself, one
-clean ``make signoff`` of 3a08bd9 with the release bars, is not recorded
-yet.
+for the release run's ECO stage and sign-off. The release run itself is
+R36 (``runs/r36_release.rst``), from commit 6079fc3, which keeps
+3a08bd9's flow.

@@ -11,66 +11,62 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 
 ![Final layout of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The final layout of the release run R31: the six 64x256 macros in one row across the middle, each buffer's low and
+The final layout of the release run R36: the six 64x256 macros in one row across the middle, each buffer's low and
 high halves facing each other across a pair channel (P in the west, old data at the centre, Q in the east), the
 fault table at the west edge, and the tracker (dark blue) in the north band and in the gap east of the old-data
 pair.
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`. Its design, flow and checks are those of commit 6d3c898, and
-its figures below come from run R31: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean checkout
-of 6d3c898 with an empty `build/` (`runs/r31_release.rst`). R31's sign-off step ended **SIGNOFF PASS** under the
-release bars (29 checks pass, five not applicable with their reasons), and the project's own checks pass except
-the layout checks, which fail on the `core_clk` insertion delay (507.6 ps against 400 ps) and skew (126.4 ps
-against 60 ps) at the slow corner. Release 1.0 is therefore not signed off as the specification defines it.
+Release 1.1 is the commit tagged `release-1.1`. Its design, flow and checks are those of commit 6079fc3, and its
+figures below come from run R36: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean checkout of
+6079fc3 with an empty `build/` (`runs/r36_release.rst`). R36's sign-off step ended **SIGNOFF PASS** under the
+release bars, and every check of the project's own passed, the layout checks among them: `core_clk` arrives at
+335.2 / 352.6 / 378.1 ps (earliest / mean / latest) at the slow corner against 400 ps, with 42.9 ps of skew
+against 60 ps. `signoff/pending` is empty. The block is signed off as the specification defines it.
 
-Since then the clock-tree stage builds its own `core_clk` tree (specification section 2.3,
-`flow/scripts/clock_tree.tcl`): an H-tree from the core's centre to eight taps, two local levels, and a copy of
-each clock gate per placed cluster of its registers, balanced by sizing after the last leaf step. Run R33
-(`make signoff NUM_CORES=8` in a clean clone of commit 7806458, from R31's placement, `runs/r33_clock_tree.rst`)
-carried it to the final layout: the layout checks pass, with 379.2 ps of insertion and 43.4 ps of skew at the slow
-corner. Its sign-off ended **SIGNOFF FAIL** on signal slew at the 26 loads of one net (up to 352.0 ps against
-320 ps) and on the record check. Run R34 (commit a4008db, the ECO stage and sign-off again from R33's routed database,
-with the ECO stage's slew step running eight rounds instead of three) fixed that net and wrote its figures to
-`runs/signoff.csv`, but its sign-off failed on six `SE` pins of clock-gate copies at 323.5 ps (the step put a
-`BUFx6f` behind `BUFx24` drivers of the `scan_en` tree); every other check passed, the layout checks among them
-(378.7 ps, 42.1 ps). Commit 3a08bd9 splits such a driver's loads among buffers at the loads' groups, and run R35
-(its ECO stage and sign-off from R33's routed database, `runs/r35_eco_split.rst`) ended **SIGNOFF PASS** with
-every project check passing: no pin over 320 ps of slew (worst 282.6 ps at SS), setup +5.3 ps at SS, hold +2.0 ps at
-FF, `core_clk` 378.1 ps latest and 42.9 ps of skew at SS. HEAD's flow is not released yet; release 1.1 waits for
-one clean `make signoff` of it with the release bars.
+Release 1.1 differs from release 1.0 in the clock-tree stage and the ECO stage. The clock-tree stage builds the
+`core_clk` tree of specification section 2.3 (`flow/scripts/clock_tree.tcl`): a trunk from the west pin to a
+root at the core's centre, an H-tree in each band to eight taps, two local levels and a copy of each clock gate
+per placed cluster of its registers, balanced by sizing after the last leaf step, so that every register is nine
+cells from the pin. The ECO stage's slew step splits the loads of a driver at its largest size into groups, each
+behind a buffer at the group's centre (`runs/r35_eco_split.rst`). Release 1.0 (tag `release-1.0`, commit 6d3c898, run R31) kept the flow's
+tree builder; it ended SIGNOFF PASS as well, but its layout checks failed on the `core_clk` insertion delay
+(507.6 ps) and skew (126.4 ps), so it was not signed off as the specification defines it.
 
 ## Targets and measured results
 
-The figures of release 1.0 are from run R31 at commit 6d3c898, and those of HEAD's clock tree from run R33 at
-commit 7806458. Figures that rest on the SRAM macros' typical-only timing view or on their assumed 4 mW are
-estimates.
+The figures of release 1.0 are from run R31 at commit 6d3c898, and those of release 1.1 from run R36 at commit
+6079fc3. Figures that rest on the SRAM macros' typical-only timing view or on their assumed 4 mW are estimates.
 
-| target | specification | release 1.0 (R31) | new clock tree (R33) |
+| target | specification | release 1.0 (R31) | release 1.1 (R36) |
 |---|---|---|---|
-| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +7.3 ps (TT +132.3 ps, FF +192.9 ps) |
-| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +5.1 ps (SS +10.6 ps, TT +8.3 ps) |
+| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) |
+| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) |
 | detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) |
 | routing, lvs, drc (sign-off) | pass | pass | pass |
-| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 379.2 ps (335.8 / 353.3 / 379.2 ps) |
-| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 43.4 ps (FF 30.8 ps) |
+| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) |
+| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) |
 | clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps |
-| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | **26 pins over at SS, missed** (one net, worst 352.0 ps); R34: 6 `SE` pins, worst 323.5 ps |
-| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.5 ps at SS, 13.0 ps at TT, 12.6 ps at FF |
+| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) |
+| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF |
 | die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same |
-| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.13% in the final layout) |
-| SLVT share | at most 32% of cells | 5.27% | 3.90% |
+| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) |
+| SLVT share | at most 32% of cells | 5.27% | 3.37% |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | the same |
 | rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same |
 | line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | the same |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | the same |
-| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock cells 16.6 mW against 22.0 mW) |
+| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) |
 | IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) |
 | size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass |
 | scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same |
 | hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass |
 | Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same |
+
+Against release 1.0, release 1.1 has 2,431 clock-tree cells instead of 4,797 (no dummy loads in `core_clk`'s
+tree, 1,368 clock-gate copies), 4,366 hold buffers instead of 8,177, 14,952 um2 of cells instead of 15,499 and
+93,403 standard cells instead of 99,118 (`runs/r36_release.rst`).
 
 ## Tools
 
@@ -82,7 +78,7 @@ the models).
 ## Use
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
-A whole `make signoff` takes about four and a half hours at `NUM_CORES=8`, and the detailed router's peak is
+A whole `make signoff` takes about four and a quarter hours at `NUM_CORES=8` (R36: 4 h 12 min), and the detailed router's peak is
 about 40 GB, so nothing else should run beside it.
 
 | command | what it does |
@@ -108,13 +104,10 @@ about 40 GB, so nothing else should run beside it.
 
 ## Open items
 
-- Release 1.1: HEAD's flow passes every check in R35, which began from R33's routed database; no clean
-  `make signoff` of it with the release bars has been recorded yet. `signoff/pending` is empty, since no check of
-  sign-off fails in R35.
-- The flow's own timing read -12.8 ps (R33) and -85.7 ps (R34) after the ECO stage's reroute on the `SE` pins of
-  clock-gate copies (`set_max_delay` from `scan_en`, which sign-off's modes hold constant); in R35 its worst slack is
-  +5.25 ps. The SRAMs are clocked
-  65.3 ps ahead of the registers' mean at the slow corner (R31: 44.3 ps), and the tree does not bound that lead.
+- The SRAMs are clocked 64.8 ps ahead of the registers' mean at the slow corner (R31: 44.3 ps), and the tree does
+  not bound that lead; setup and hold on the macros' paths pass at every corner (design review, finding C6).
+- Hold at the fast corner is +2.0 ps in R36's sign-off. The ECO stage repairs hold to 8 ps before its reroute, and
+  after it swaps SLVT cells back to LVT only below 2 ps (on the flow's own timing), so the margin is thin.
 - Since commit 2f90ce6 the write-back interlocks on second beats in S0 can no longer fire; they are kept until
   the next RTL change, and their mutants cannot be killed.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
@@ -125,5 +118,5 @@ about 40 GB, so nothing else should run beside it.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
   is a triage aid, not a check.
 - The platform's extraction rules hold one corner, so one SPEF serves every timing corner; the SRAM macros have
-  typical-only views, and sign-off adds the assumed 4 mW to each macro's own Liberty power (105.5 mW in all;
-  81.9 mW with the macros at 4 mW alone).
+  typical-only views, and sign-off adds the assumed 4 mW to each macro's own Liberty power (99.7 mW in all in R36;
+  76.1 mW with the macros at 4 mW alone).
