@@ -17,7 +17,16 @@ the global routing of run R15. Rows C1 to C13 come from a review of the
 sections 2.3 and 13.2), held before the tree entered the flow, with the
 requirements, those two sections and the records of runs R31 and R32 as
 its only inputs. Trials T1 to T9 and run R33 are recorded in the record of
-run R33.
+run R33. Rows E1 and E2 come from a review of the release 1.2 ECO, with the
+specification, the interface, the proof that the second-beat interlocks
+never fire, the RTL patch and the ECO's edit script as its only inputs. It
+worked a second beat behind a write-back of the other beat and of its own,
+a rebuild return's second beat, a core reset with ``s0_beat`` high and the
+64-lane build through them. It reran the proof on two solvers with cover
+properties for each case, checked the edited netlist of release 1.1 by SAT
+against that netlist with ``s4_writes_back & first_beat`` in the S0
+decision, and proved the patched tracker equal to release 1.1's at 64
+lanes. No fault was found in the patch, the proof or the edits.
 Each row below gives the failing case, its
 severity, the fix in the design as built, and the test or run that covers it.
 Bench runs are named by their ``test`` plusarg.
@@ -187,4 +196,20 @@ C12   minor     Clock power may rise: the copies'   None; measured.             
 C13   minor     The tree builder's scope and order  The builder runs with           T8 log (one clock root,
                 were not stated.                    ``-clk_nets fabric_clk`` and    156 sinks)
                                                     before the balance.
+E1    minor     The ECO plan named two cells left   None in the layout: a metal-    ECO stage log (26 cells
+                without a load, but 24 more feed    only change removes no cell.    listed); open item of the
+                only one of them: the three 6-bit   The stage now lists every cell  README
+                slot comparators of the removed     left without function. They
+                ``locked_read``. They still load    go at the next build from the
+                ``held_slot`` and the S1 to S3      patched RTL.
+                slots and toggle.
+E2    minor     Right after a one-cycle core reset  None; section 8.5 of the        not proved by the project;
+                the old-data write of an UPDATE     specification sets the core     the reset tests of the
+                seed and the old-data read of a     reset's minimum length at       bench hold it for its
+                completing UPDATE can meet, since   32 ns. Not caused by the        length
+                ``s1_odb_write`` and                patch.
+                ``s3_odb_read`` have no reset.
+                After four cycles of reset they
+                never meet (proved by
+                k-induction).
 ====  ========  ==================================  ==============================  ============================

@@ -334,7 +334,10 @@ S0                         A rebuild return goes first, then the oldest other re
                            the next request line.
 stripe-buffer word         A read in S1 and a write-back in W in one cycle cannot both
                            occur. S0 holds the reading item for a cycle, and the read then
-                           returns the written value.
+                           returns the written value. At 32 lanes only a first beat is
+                           held. A second beat never meets a write-back of its beat, and
+                           release 1.2 has no interlock for it (release 1.1 has one that
+                           never fires).
 old-data buffer            An UPDATE seed whose write would meet a completing UPDATE's read
                            is held at S0 until the read has passed, for one cycle at 64
                            lanes and up to two at 32 lanes.

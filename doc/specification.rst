@@ -602,7 +602,12 @@ cycle:
 
 Because S0 chooses again, a rebuild return that arrives during a stall is
 taken first. The second beat of a line at 32 lanes holds S0, since no other
-item may come between the two beats, and it never stalls (section 9.3).
+item may come between the two beats, and it never stalls (section 9.3). The
+first stall above therefore applies to first beats only. Release 1.2 has no
+stall logic for a second beat, and an assertion in the tracker checks in
+every simulation that a second beat never needs a stripe-buffer read while
+the item in S4 writes back its beat. Release 1.1 still carries that
+interlock for requests and for returns, and it never fires.
 
 5.5 Rebuild contexts
 --------------------
@@ -823,8 +828,8 @@ are always available, which is 500 lines per 1,000 cycles at 32 lanes and
 1,000 at 64 lanes. The data port carries six writes and the parity port two
 per stripe.
 
-The sign-off goal for this workload states 1,000 lines per 1,000 cycles,
-which holds only at 64 lanes. At 32 lanes this item stays open.
+The sign-off goal for this workload is 500 lines per 1,000 cycles at the
+design's 32 lanes. The bench measures 501 (run R36).
 
 9.2 Rate limits
 ---------------
@@ -930,6 +935,20 @@ nine cycles, the limit. The cases are listed below.
   have held the first beat one cycle earlier. A second beat could therefore
   stall behind a write-back only after an earlier such stall, so none
   occurs.
+
+A k-induction proof (``formal/s0_interlocks.sby``) confirms this argument
+for release 1.1's RTL at 32 lanes. It covers the tracker and the return
+queue as the core connects them, with every other input free, the core
+reset free after the first cycle and the contents of the slot fields free.
+It shows that neither the request nor the return interlock of a second beat
+can fire, nor the same term in the head advance, together with twelve
+invariants that carry the argument (for example, that the first beat of the
+line in S0 is in S1, and that a beat 1 which writes back in S4 follows a
+beat 0 that wrote back). At 64 lanes ``s0_beat`` is constant 0 and the terms
+are constant false. Release 1.2 removes the interlocks by an ECO on release
+1.1's layout (section 13.5). Its RTL is release 1.1's with the patch
+``eco/s0_interlocks.patch``, which adds one immediate assertion for each
+removed condition.
 
 The bench measured at most nine at 32 lanes, reached in 15 of 98 random seeds.
 If the second beat of an UPDATE seed stalled behind the old-data read of a

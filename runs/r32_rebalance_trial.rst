@@ -2,7 +2,8 @@
 R32 Clock tree: the builder's delay buffers taken out again
 =====================================================================
 
-Run: ``flow/scripts/cts_rebalance.tcl``, as committed with this record, on
+Run: ``flow/scripts/cts_rebalance.tcl``, as committed with this record
+(commit 811c39d; later taken out of the repository), on
 the clock-tree database of R31
 (``4_1_cts.odb``, bit for bit R27's), at the slow corner with placement
 parasitics, as R23 and R25 judged their trees. The script writes nothing;

@@ -69,7 +69,8 @@ figures are sign-off's (hold at the fast corner), and their DRC figure is
 the ECO stage's detailed router's count after the reroute.
 
 R32 is a trial on R31's clock-tree database with
-``flow/scripts/cts_rebalance.tcl``, before any repair; no stage runs it.
+``flow/scripts/cts_rebalance.tcl``, before any repair; no stage ran it, and
+the script is no longer in the repository (it stands in commit 811c39d).
 
 R26 ran synthesis to the clock tree at commit c28122a, global and detailed
 routing at 5a7363b and the ECO stage, final stage and checks at 936d5d1 (see

@@ -12,15 +12,16 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${REBUILD_STALL_BUILD:-$root/build/rebuild_stall}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$build"
 cd "$root"
 
 mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 for name in design["files"] + sorted(__import__("glob").glob("rtl/macros/*.sv")) + design["bench"]["files"]:
     print(name)
-')
+' "$design")
 
 verilator --binary --timing -Wno-fatal -j 2 -CFLAGS -O0 "${sources[@]}" \
   --top-module dumaguete_ec_tb -Mdir "$build/obj" > "$build/build.log" 2>&1

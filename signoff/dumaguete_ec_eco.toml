@@ -1,0 +1,143 @@
+# ============================================================================
+# dumaguete_ec_eco.toml
+# Sign-off of the S0 interlock ECO on release 1.1
+# ============================================================================
+
+include = "signoff/dumaguete_ec.limits.toml"
+design  = "eco/design.json"
+
+# About 110,000 cells after the clock tree and repair
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/dumaguete_ec/eco/1_2_yosys.v"
+odb   = "build/flow/results/asap7/dumaguete_ec/eco/6_final.odb"
+gds   = "build/flow/results/asap7/dumaguete_ec/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The ECO rewires existing cells on release 1.1's final database and
+# reroutes only the nets that it touches
+[frozen]
+start  = "build/flow/results/asap7/dumaguete_ec/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "metal-only change to the signed-off release 1.1 layout"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/dumaguete_ec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/dumaguete_ec_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to SDFH after the floorplan, stitched into 32 chains after placement and stitched again along the clock tree"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the register slave takes every transfer alike, whatever its burst and protection, and HTRANS bit 1 alone tells a transfer from an idle or busy cycle"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+reason = "each reset is asserted asynchronously and reaches only two-flop synchronizers, its own domain's and the other's"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xreq_toggle*"]
+reason = "request toggle of the register crossing, fabric to core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_cross.xack_toggle*"]
+reason = "acknowledge toggle of the register crossing, core to fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_valid*"]
+reason = "CTRL.CFG_VALID, a level that firmware sets after restoring the fault state"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["configured*"]
+reason = "engine ready, a level read back as STATUS.ENGINE_READY"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.xreq_kind*", "u_regs.xreq_index*", "u_regs.xreq_wdata*", "u_regs.xreq_chan_*",
+          "u_regs.xreq_a_*", "u_regs.xreq_b_*"]
+reason = "request payload, held by the fabric side until the acknowledge toggle returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cross.xack_rdata*"]
+reason = "read data, held by the core side from its acknowledge toggle until the next request"
+
+# ----------------------------------------------------------------------------
+# ECO plan
+# ----------------------------------------------------------------------------
+
+# Four input pins move to other nets. No cell is added, removed, resized or
+# moved, and only the nets that the pins leave or join get new wires.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The proof that the removed interlocks never fire rests on the first-beat
+# stall; without it the proof must find the second beat of a return meeting
+# a write-back
+[[fault]]
+patch   = "tests/faults/first_beat_stall.patch"
+command = "formal/run_proof.sh build/formal_fault"
+says    = "s0_interlocks: FAIL"
