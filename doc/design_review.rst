@@ -203,10 +203,10 @@ E1    minor     The ECO plan named two cells left   None in the layout: a metal-
                 ``locked_read``. They still load    go at the next build from the
                 ``held_slot`` and the S1 to S3      patched RTL.
                 slots and toggle.
-E2    minor     Right after a one-cycle core reset  None; section 8.5 of the        not proved by the project;
-                the old-data write of an UPDATE     specification sets the core     the reset tests of the
-                seed and the old-data read of a     reset's minimum length at       bench hold it for its
-                completing UPDATE can meet, since   32 ns. Not caused by the        length
+E2    minor     Right after a one-cycle core reset  None; section 8.5 of the        none in the project; the
+                the old-data write of an UPDATE     specification sets the core     bench's reset tests hold
+                seed and the old-data read of a     reset's minimum length at       the reset for the
+                completing UPDATE can meet, since   32 ns. Not caused by the        minimum length
                 ``s1_odb_write`` and                patch.
                 ``s3_odb_read`` have no reset.
                 After four cycles of reset they

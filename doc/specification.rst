@@ -1390,3 +1390,39 @@ Release 1.0 (R31) had +4.7 ps of setup at SS and +5.4 ps of hold at FF,
 35.5 ps of port-register skew at SS and 38.2 ps of clock-pin slew at TT.
 Both timing margins are thin: the ECO stage repairs hold to 8 ps and setup
 to 5 ps before its reroute, and the reroute moves them by a few ps.
+
+13.5 Release 1.2 ECO
+--------------------
+
+Release 1.2 is release 1.1's layout with a metal-only ECO that takes out
+the second-beat interlocks (section 9.3). The edit script
+(``eco/s0_interlocks.tcl``) finds the cells from the registers
+``s4_writes_back``, ``s4_beat``, the beat register and the held seed and
+request, and moves the four input pins listed below. Every one of them
+makes the cell compute release 1.1's function with ``s4_writes_back &
+first_beat`` in the S0 decision, which is the patched RTL.
+
+==========  ======  ===  ===============================  =====================
+Cell        Type    Pin  Term it read                     Net it reads now
+==========  ======  ===  ===============================  =====================
+_076647_    OR3     C    ``s0_beat & lock_seed``          ``s0_beat``
+_090839_    AOI22   B1   head-advance stall of a second   its pin B2's
+                         beat                             (``s0_beat &
+                                                          lock_request``)
+_104783_    OR3     C    return interlock                 its pin A's
+                                                          (``first_beat``)
+_134664_    NOR2    B    return interlock                 its pin A's
+                                                          (``first_beat``)
+==========  ======  ===  ===============================  =====================
+
+No cell is added, removed, resized or moved. The four nets that gained a
+pin are routed anew (62.6 um of wire in all), and the two nets left with
+their driver alone lose their wires. The detailed route runs in a copy of
+the block that keeps every cell and, fixed, the wires of the 3,734 nets
+that reach within 5 um of a 25.39 x 16.84 um window around the four nets.
+The ECO leaves 26 cells without function in place: the ``OR5`` and the
+``AND3`` of the removed terms and the three 6-bit slot comparators of the
+removed ``locked_read``. In run R37, on R36's database, the ECO's layout
+signed off with release 1.1's figures: the same setup and hold slack, clock
+tree, port-register skew, slews, cells and IR drop, 13 um less wire and
+8 fewer vias, and 0.001 mW more power.

@@ -46,12 +46,13 @@ R33    7806458    32      final         +7.3       0.0         +5.1    0        
 R34    a4008db    32      final         +6.7       0.0         +1.8    0         0       14,942 (final)
 R35    3a08bd9    32      final         +5.3       0.0         +2.0    0         0       14,952 (final)
 R36    6079fc3    32      final         +5.3       0.0         +2.0    0         0       14,952 (final)
+R37    76e6ef2    32      ECO final     +5.3       0.0         +2.0    0         0       14,952 (final)
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, ``r31_release.rst``, ``r32_rebalance_trial.rst``, ``r33_clock_tree.rst`` (also R34), ``r35_eco_split.rst``, ``r36_release.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, ``r31_release.rst``, ``r32_rebalance_trial.rst``, ``r33_clock_tree.rst`` (also R34), ``r35_eco_split.rst``, ``r36_release.rst``, ``r37_eco_rehearsal.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
 
 R31 is the release run of release 1.0: one ``make signoff`` from a clean
@@ -67,6 +68,11 @@ R31's placement (R33) or R33's routed database (R34, R35); R35 ran the
 flow of 3a08bd9 in a scratch clone of a4008db (see its record). Their
 figures are sign-off's (hold at the fast corner), and their DRC figure is
 the ECO stage's detailed router's count after the reroute.
+
+R37 ran the release 1.2 ECO and both sign-offs with ``make signoff`` at
+commit 76e6ef2 on R36's databases, whose stages were not redone; its
+figures are those of the ECO's sign-off, and its DRC figure is the count of
+the ECO's detailed route in its window.
 
 R32 is a trial on R31's clock-tree database with
 ``flow/scripts/cts_rebalance.tcl``, before any repair; no stage ran it, and

@@ -113,7 +113,8 @@ reason = "read data, held by the core side from its acknowledge toggle until the
 # ----------------------------------------------------------------------------
 
 # Four input pins move to other nets. No cell is added, removed, resized or
-# moved, and only the nets that the pins leave or join get new wires.
+# moved, and only the nets that the pins leave or join get new wires: four
+# rerouted, and two that keep only their driver and lose their wires.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -129,6 +130,11 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min    = 6
+max    = 6
 
 # ----------------------------------------------------------------------------
 # Faults

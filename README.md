@@ -30,39 +30,59 @@ Release 1.1 differs from release 1.0 in the clock-tree stage and the ECO stage. 
 root at the core's centre, an H-tree in each band to eight taps, two local levels and a copy of each clock gate
 per placed cluster of its registers, balanced by sizing after the last leaf step, so that every register is nine
 cells from the pin. The ECO stage's slew step splits the loads of a driver at its largest size into groups, each
-behind a buffer at the group's centre (`runs/r35_eco_split.rst`). Release 1.0 (tag `release-1.0`, commit 6d3c898, run R31) kept the flow's
-tree builder; it ended SIGNOFF PASS as well, but its layout checks failed on the `core_clk` insertion delay
-(507.6 ps) and skew (126.4 ps), so it was not signed off as the specification defines it.
+behind a buffer at the group's centre (`runs/r35_eco_split.rst`). Release 1.0 (tag `release-1.0` on commit
+dafc240, which records run R31; its design and flow are those of commit 6d3c898) kept the flow's tree builder; it
+ended SIGNOFF PASS as well, but its layout checks failed on the `core_clk` insertion delay (507.6 ps) and skew
+(126.4 ps), so it was not signed off as the specification defines it.
+
+Release 1.2 is prepared as a functional ECO on release 1.1, and has not been made yet. It takes out the two
+write-back interlocks of second beats in S0 (specification sections 5.4 and 9.3), which a k-induction proof
+(`formal/s0_interlocks.sby`) shows can never fire with release 1.1's RTL. Release 1.1's RTL, flow scripts and
+sign-off configuration stay as they are, so `make` rebuilds its database. The RTL change is the patch
+`eco/s0_interlocks.patch`, which `make` applies to a copy under `build/eco/rtl`, with an assertion for each
+removed condition. The ECO stage (`flow/scripts/functional_eco.tcl` with the edit script `eco/s0_interlocks.tcl`)
+moves four input pins of release 1.1's final layout to other existing nets, adds, removes, resizes and moves no
+cell, and routes only the nets whose pins changed. Its sign-off configuration is `signoff/dumaguete_ec_eco.toml`,
+with the same limits, the patched RTL as the design, a `[frozen]` table against release 1.1's final database and
+the ECO plan's counts as goals. Run R37 (`runs/r37_eco_rehearsal.rst`) ran `make signoff` at commit 76e6ef2 on
+R36's databases: both configurations ended **SIGNOFF PASS**, every project check passed on both layouts, the
+frozen check found no change to ports, pins, outline, clock tree, cells or placement with 6 nets rerouted, and
+the equivalence check proved the ECO's netlist equal to the resynthesized patched RTL. Every timing, slew, clock,
+power and IR figure of the ECO's layout equals R36's within 0.01 mW and 13 um of wire. R37 did not rebuild release
+1.1's database, so it is not the release run.
 
 ## Targets and measured results
 
-The figures of release 1.0 are from run R31 at commit 6d3c898, and those of release 1.1 from run R36 at commit
-6079fc3. Figures that rest on the SRAM macros' typical-only timing view or on their assumed 4 mW are estimates.
+The figures of release 1.0 are from run R31 at commit 6d3c898, those of release 1.1 from run R36 at commit
+6079fc3, and those of the ECO on release 1.1 from run R37 at commit 76e6ef2. Figures that rest on the SRAM macros'
+typical-only timing view or on their assumed 4 mW are estimates.
 
-| target | specification | release 1.0 (R31) | release 1.1 (R36) |
-|---|---|---|---|
-| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) |
-| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) |
-| detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) |
-| routing, lvs, drc (sign-off) | pass | pass | pass |
-| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) |
-| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) |
-| clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps |
-| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) |
-| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF |
-| die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same |
-| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) |
-| SLVT share | at most 32% of cells | 5.27% | 3.37% |
-| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | the same |
-| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same |
-| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | the same |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | the same |
-| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) |
-| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) |
-| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass |
-| scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same |
-| hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass |
-| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same |
+| target | specification | release 1.0 (R31) | release 1.1 (R36) | ECO on release 1.1 (R37) |
+|---|---|---|---|---|
+| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) | the same |
+| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) | the same |
+| detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) | 0 in the ECO's window (four passes) |
+| routing, lvs, drc (sign-off) | pass | pass | pass | pass |
+| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) | the same |
+| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) | the same |
+| clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps | the same |
+| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) | the same |
+| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF | the same |
+| die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same | the same |
+| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) | the same |
+| SLVT share | at most 32% of cells | 5.27% | 3.37% | the same |
+| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | the same | the same |
+| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same | the same |
+| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | the same | 100% of 1,162 lines and 446 branches |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | the same | the same, with the same five survivors |
+| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) | 99.7 mW (estimate; 99.667 against 99.666 mW) |
+| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) | the same |
+| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass | pass (equivalence against the resynthesized patched RTL) |
+| scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same | the same |
+| hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass | pass |
+| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same | the same |
+| frozen layout (ECO) | no change but the ECO's | - | - | pass: 0 cells added, removed, resized or moved, 6 nets rerouted |
+| interlock proof | - | - | - | 15 of 15 properties proved by k-induction (release 1.1's RTL) |
 
 Against release 1.0, release 1.1 has 2,431 clock-tree cells instead of 4,797 (no dummy loads in `core_clk`'s
 tree, 1,368 clock-gate copies), 4,366 hold buffers instead of 8,177, 14,952 um2 of cells instead of 15,499 and
@@ -71,24 +91,26 @@ tree, 1,368 clock-gate copies), 4,366 hold buffers instead of 8,177, 14,952 um2 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off of every check: `signoff help`),
-OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus
-Verilog 13, Python 3 with pytest, and rumur for the Murphi models (`apt-get install rumur`; CI does not run
-the models).
+OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with `read_slang`, SBY with Yices for the
+proof, Verilator 5, Icarus Verilog 13, Python 3 with pytest, and rumur for the Murphi models
+(`apt-get install rumur`; CI does not run the models).
 
 ## Use
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
-A whole `make signoff` takes about four and a quarter hours at `NUM_CORES=8` (R36: 4 h 12 min), and the detailed router's peak is
-about 40 GB, so nothing else should run beside it.
+A whole `make signoff` takes about four and three quarter hours at `NUM_CORES=8`: release 1.1's stages took 3 h 1 min
+in R36, and the views, the ECO and the two sign-offs after them 1 h 41 min in R37. The detailed router's peak is
+about 40 GB in release 1.1's route and ECO stages (16.8 GB in the ECO's window), so nothing else should run beside it.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the flow through global placement, `signoff run --early` and the floorplan and scan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views, then the Murphi models, the four-state simulation, the directed rebuild-latency run, the floorplan and scan check, the scan shift simulation, the layout checks, the views check and `signoff run`; it fails if any of them fails |
-| `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlists with and without physical cells, SPEF and SDC per mode under `build/handoff/` |
-| `make check-views` | each Liberty view against timing of the routed database, and the LEF's pins against the final DEF |
-| `make model`, `make bench`, `make xprop` | the Murphi models, the testbench through `signoff`, the four-state simulation |
+| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the interlock proof, the ECO configuration's `lock,design,bench` beside the flow through global placement, `signoff run --early` and the floorplan and scan check |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages of release 1.1; each restarts from the previous stage's database and is redone when the content of its inputs changes |
+| `make eco-rtl`, `eco-synth`, `eco-layout` | the patched RTL copy, its synthesis for the equivalence check, and the ECO stage on release 1.1's final database (edits and incremental global route, detailed route of the touched nets in a window, the final report and GDS) under the flow variant `eco` |
+| `make signoff` | everything from a clean checkout: release 1.1's database and views, the ECO's layout and views, then for release 1.1 the Murphi models, the proof, the four-state simulation, the directed rebuild-latency run, the floorplan and scan check, the scan shift simulation, the layout checks, the views check and `signoff run`, and for the ECO the same checks on the patched RTL and its layout and `signoff run` of its configuration; it fails if any of them fails |
+| `make handoff` | the ECO's block (release 1.2): GDS, abstract LEF, Liberty for SS, TT and FF, netlists with and without physical cells, SPEF and SDC per mode under `build/handoff/`; `make handoff-base` writes release 1.1's under `build/handoff_base/` |
+| `make check-views` | each Liberty view of the ECO's block against timing of its routed database, and the LEF's pins against the final DEF |
+| `make model`, `make bench`, `make xprop`, `make eco-bench` | the Murphi models, the testbench through `signoff`, the four-state simulation, the testbench on the patched RTL |
 
 ## Repository
 
@@ -96,9 +118,11 @@ about 40 GB, so nothing else should run beside it.
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the behavioural models of the SRAM macros and the clock-gate cell |
 | `tb/` | the self-checking testbench and the four-state simulation |
+| `eco/` | the release 1.2 ECO: the RTL patch, the edit script of the layout and the patched RTL's `design.json` |
+| `formal/` | the proof that the second-beat interlocks never fire |
 | `model/`, `tests/` | the Python reference model with its tests and cases, the Murphi models, the scan shift simulation |
 | `flow/` | ORFS configuration by stage, constraints by mode, floorplan, power grid, scan, clock-tree, ECO and hand-off scripts, the layout and views checks |
-| `signoff/` | the sign-off configuration, the specification's limits and the list of open items (`pending`) |
+| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, the specification's limits and the list of open items (`pending`) |
 | `doc/` | specification (with the layout as built in its section 13), interface, integration notes and the design review |
 | `runs/` | the run table (`runs/runs.rst`), a record of each run that decided something, `signoff.csv` and the layout picture |
 
@@ -108,8 +132,18 @@ about 40 GB, so nothing else should run beside it.
   not bound that lead; setup and hold on the macros' paths pass at every corner (design review, finding C6).
 - Hold at the fast corner is +2.0 ps in R36's sign-off. The ECO stage repairs hold to 8 ps before its reroute, and
   after it swaps SLVT cells back to LVT only below 2 ps (on the flow's own timing), so the margin is thin.
-- Since commit 2f90ce6 the write-back interlocks on second beats in S0 can no longer fire; they are kept until
-  the next RTL change, and their mutants cannot be killed.
+- Release 1.2 has not been made: its release run, one `make signoff` from a clean checkout that rebuilds release
+  1.1 and the ECO, is still to be run. Release 1.1 still carries the write-back interlocks of second beats, which
+  never fire.
+- The ECO is metal-only, so it leaves 26 cells without function in place: the OR5 and the AND3 that formed the
+  interlock terms and the three 6-bit slot comparators of the removed `locked_read` (15 XOR2, 6 OR4, 2 NAND2 and
+  an inverter). They still load `held_slot` and the S1 to S3 slots. They go at the next build from the patched RTL
+  (design review, finding E1).
+- The block has no spare cells: its only tie cells are the three `TIEHIx1` of the reset synchronizers. The
+  release 1.2 ECO needed no new logic; a later metal-only change that does is not possible on this base.
+- The opening comment of `flow/scripts/clock_tree.tcl` says that the band H-tree ends in 16 taps a band; the script
+  and specification section 2.3 build four. The script is an input of the clock-tree stage, whose database release
+  1.2 keeps, so the comment is corrected at the next change that rebuilds that stage.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
 - Five mutants survive (26 of 30 and 19 of 20 caught, above the bars). Each was analysed as not observable at the
