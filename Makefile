@@ -148,19 +148,21 @@ ECO_VERILOG     = $(ECO_RTL)/dumaguete_pkg.sv $(filter-out $(ECO_RTL)/dumaguete_
 ECO_LAYOUT_INPUTS = $(ECO_PATCH) $(ECO_EDITS) $(addprefix $(SCRIPTS)/,functional_eco.tcl functional_eco_lib.tcl \
                     functional_eco_route.tcl functional_eco_finish.tcl grt_layers.tcl)
 
-ECO_RTL_KEY     := $(call key,eco rtl,$(sort $(wildcard rtl/*.sv rtl/macros/*)) $(ECO_PATCH))
+ECO_RTL_KEY     := $(call key,eco rtl,$(sort $(wildcard rtl/*.sv rtl/macros/*)) design.json $(ECO_PATCH))
 ECO_SYNTH_KEY   := $(call key,$(ECO_RTL_KEY),flow/config.mk $(sort $(wildcard flow/constraints/*.sdc)))
 ECO_LAYOUT_KEY  := $(call key,$(FINAL_KEY),$(ECO_LAYOUT_INPUTS))
 
 .PHONY: eco-rtl eco-synth eco-layout eco-bench
 
-# The patched copy, rebuilt whenever the RTL or the patch changes
+# The patched copy and its design file, rebuilt whenever the RTL, the
+# design file or the patch changes
 eco-rtl: build/eco/rtl.$(ECO_RTL_KEY)
 build/eco/rtl.$(ECO_RTL_KEY):
 	rm -rf build/eco/rtl build/eco/rtl.*
 	mkdir -p build/eco
 	cp -r rtl $(ECO_RTL)
 	patch -p1 -d build/eco --no-backup-if-mismatch < $(ECO_PATCH)
+	sed 's#"rtl/#"$(ECO_RTL)/#' design.json > build/eco/design.json
 	touch $@
 
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
@@ -266,7 +268,7 @@ signoff: final handoff-base eco-rtl eco-synth
 	tail -n 5 $(ECO_LOGS)/eco_layout.log; \
 	( status=$$eco_status; \
 	  RTL_DIR=$(CURDIR)/$(ECO_RTL) XPROP_BUILD=$(CURDIR)/$(ECO_CHECKS)/xprop tests/run_xprop.sh || status=1; \
-	  DESIGN_JSON=eco/design.json REBUILD_STALL_BUILD=$(CURDIR)/$(ECO_CHECKS)/rebuild_stall tests/run_rebuild_stall.sh || status=1; \
+	  DESIGN_JSON=build/eco/design.json REBUILD_STALL_BUILD=$(CURDIR)/$(ECO_CHECKS)/rebuild_stall tests/run_rebuild_stall.sh || status=1; \
 	  $(OPENROAD_PYTHON) $(SCRIPTS)/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.odb \
 	      --placed $(ECO_RESULTS)/6_final.odb --lanes $(USED_LANES) || status=1; \
 	  $(call layout_checks,$(ECO_RESULTS),$(HANDOFF),$(ECO_CHECKS)) \

@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = "signoff/dumaguete_ec.limits.toml"
-design  = "eco/design.json"
+design  = "build/eco/design.json"
 
 # About 110,000 cells after the clock tree and repair
 patience = 3

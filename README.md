@@ -47,9 +47,9 @@ with the same limits, the patched RTL as the design, a `[frozen]` table against 
 the ECO plan's counts as goals. Run R37 (`runs/r37_eco_rehearsal.rst`) ran `make signoff` at commit 76e6ef2 on
 R36's databases: both configurations ended **SIGNOFF PASS**, every project check passed on both layouts, the
 frozen check found no change to ports, pins, outline, clock tree, cells or placement with 6 nets rerouted, and
-the equivalence check proved the ECO's netlist equal to the resynthesized patched RTL. Every timing, slew, clock,
-power and IR figure of the ECO's layout equals R36's within 0.01 mW and 13 um of wire. R37 did not rebuild release
-1.1's database, so it is not the release run.
+the equivalence check proved the ECO's netlist equal to the resynthesized patched RTL. The ECO's layout has R36's
+timing, slew, clock, cell and IR figures; its power is 0.001 mW higher and its wire 13 um shorter. R37 did not
+rebuild release 1.1's database, so it is not the release run, which is still to come.
 
 ## Targets and measured results
 
@@ -118,7 +118,7 @@ about 40 GB in release 1.1's route and ECO stages (16.8 GB in the ECO's window),
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the behavioural models of the SRAM macros and the clock-gate cell |
 | `tb/` | the self-checking testbench and the four-state simulation |
-| `eco/` | the release 1.2 ECO: the RTL patch, the edit script of the layout and the patched RTL's `design.json` |
+| `eco/` | the release 1.2 ECO: the RTL patch and the edit script of the layout (`make eco-rtl` writes the patched copy and its `design.json` under `build/eco/`) |
 | `formal/` | the proof that the second-beat interlocks never fire |
 | `model/`, `tests/` | the Python reference model with its tests and cases, the Murphi models, the scan shift simulation |
 | `flow/` | ORFS configuration by stage, constraints by mode, floorplan, power grid, scan, clock-tree, ECO and hand-off scripts, the layout and views checks |
