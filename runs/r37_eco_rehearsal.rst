@@ -10,7 +10,9 @@ synthesis, the ECO's layout and views, ran the project's checks on both
 layouts and signed off both configurations. It rehearses release 1.2's run
 but is not that run, since release 1.1's database was taken from R36 and
 not rebuilt. The ECO configuration's goal on ``nets_rerouted`` was added
-after the run, from its figure.
+after the run, from its figure, and since commit 2bc1565 ``make eco-rtl``
+writes the ECO's design file from ``design.json`` instead of reading a
+committed copy; its content is the one that R37 used.
 
 Cause
 =====
