@@ -126,76 +126,10 @@ $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the signed-off layout
-# ----------------------------------------------------------------------------
-
-# Release 1.1's database stays as the stages above build it. The change is a
-# patch that is applied to a copy of the RTL, which is synthesized on its own
-# for the equivalence check, and an edit script that rewires release 1.1's
-# final database in place (flow/scripts/functional_eco.tcl).
-ECO_NAME        = s0_interlocks
-ECO_PATCH       = eco/$(ECO_NAME).patch
-ECO_EDITS       = eco/$(ECO_NAME).tcl
-ECO_VARIANT     = eco
-ECO_RTL         = build/eco/rtl
-ECO_RESULTS     = $(WORK_HOME)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
-ECO_LOGS        = $(WORK_HOME)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
-ECO_STAMPS      = $(WORK_HOME)/stamps/$(ECO_VARIANT)
-ECO_CONFIG      = signoff/$(DESIGN)_eco.toml
-ECO_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-                  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-ECO_VERILOG     = $(ECO_RTL)/dumaguete_pkg.sv $(filter-out $(ECO_RTL)/dumaguete_pkg.sv,$(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/*.sv))))
-ECO_LAYOUT_INPUTS = $(ECO_PATCH) $(ECO_EDITS) $(addprefix $(SCRIPTS)/,functional_eco.tcl functional_eco_lib.tcl \
-                    functional_eco_route.tcl functional_eco_finish.tcl grt_layers.tcl)
-
-ECO_RTL_KEY     := $(call key,eco rtl,$(sort $(wildcard rtl/*.sv rtl/macros/*)) design.json $(ECO_PATCH))
-ECO_SYNTH_KEY   := $(call key,$(ECO_RTL_KEY),flow/config.mk $(sort $(wildcard flow/constraints/*.sdc)))
-ECO_LAYOUT_KEY  := $(call key,$(FINAL_KEY),$(ECO_LAYOUT_INPUTS))
-
-.PHONY: eco-rtl eco-synth eco-layout eco-bench
-
-# The patched copy and its design file, rebuilt whenever the RTL, the
-# design file or the patch changes
-eco-rtl: build/eco/rtl.$(ECO_RTL_KEY)
-build/eco/rtl.$(ECO_RTL_KEY):
-	rm -rf build/eco/rtl build/eco/rtl.*
-	mkdir -p build/eco
-	cp -r rtl $(ECO_RTL)
-	patch -p1 -d build/eco --no-backup-if-mismatch < $(ECO_PATCH)
-	sed 's#"rtl/#"$(ECO_RTL)/#' design.json > build/eco/design.json
-	touch $@
-
-eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
-$(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY): | build/eco/rtl.$(ECO_RTL_KEY)
-	mkdir -p $(ECO_STAMPS)
-	rm -f $(ECO_STAMPS)/synth.*
-	$(ECO_ORFS) VERILOG_FILES="$(ECO_VERILOG)" do-yosys-canonicalize do-yosys
-	touch $@
-
-# Edits and the incremental global route, the detailed route of the touched
-# nets, then the final report and GDS as the base's final stage writes them
-ECO_START = ECO_START_ODB=../$(FLOW_VARIANT)/6_final.odb ECO_START_SDC=../$(FLOW_VARIANT)/6_final.sdc ECO_EDITS=$(ECO_EDITS)
-
-eco-layout: $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
-$(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY): | $(STAMPS)/final.$(FINAL_KEY)
-	rm -f $(ECO_STAMPS)/layout.*
-	mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/functional_eco.tcl RUN_LOG_NAME_STEM=5_3_feco_edit $(ECO_START)
-	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/functional_eco_route.tcl RUN_LOG_NAME_STEM=5_4_feco_route $(ECO_START)
-	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/functional_eco_finish.tcl RUN_LOG_NAME_STEM=5_5_feco_finish $(ECO_START)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
-	touch $@
-
-eco-bench: eco-rtl
-	signoff run $(ECO_CONFIG) --only bench --out $(SIGNOFF_OUT)/$(DESIGN)_eco.bench
-
-# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan signoff-early model bench xprop test signoff handoff check-views clean
+.PHONY: check-floorplan signoff-early model bench xprop directed test signoff handoff check-views clean
 
 # The checks judge the globally placed database unless told otherwise
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -216,77 +150,58 @@ bench:
 xprop:
 	tests/run_xprop.sh
 
+# Directed runs of the bench and of small benches of their own, kept outside
+# the sign-off bench, which holds at most twelve runs
+DIRECTED = tests/run_rebuild_stall.sh
+
+directed:
+	for run in $(DIRECTED); do $$run; done
+
 # What CI runs once its tools are installed
-# (the ECO's bench runs beside global placement)
+# (the directed runs go beside global placement)
 test:
 	python3 -m pytest -q tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(DESIGN).ci
 	tests/run_xprop.sh
 	formal/run_proof.sh build/formal
-	$(MAKE) --no-print-directory eco-rtl
+	mkdir -p build/directed
 	status=0; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/$(DESIGN)_eco.ci \
-	    > build/eco/bench.log 2>&1 & eco_bench=$$!; \
+	( failed=0; for run in $(DIRECTED); do $$run || failed=1; done; exit $$failed ) \
+	    > build/directed/test.log 2>&1 & directed=$$!; \
 	$(MAKE) --no-print-directory global-place || status=1; \
-	wait $$eco_bench || status=1; \
-	cat build/eco/bench.log; \
+	wait $$directed || status=1; \
+	cat build/directed/test.log; \
 	exit $$status
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan
 
-# Everything from a clean checkout to the sign-off verdicts of release 1.1
-# and of its ECO. The ECO's layout and views are built beside the checks of
-# release 1.1, then its own checks and sign-off run beside that sign-off.
-# Every check runs even when an earlier one fails, and the target fails if
-# any did.
-CHECKS     = build/checks
-ECO_CHECKS = build/checks/eco
-# --record renews runs/signoff.csv after a change that moves the figures;
-# ECO_SIGNOFF_ARGS go to the ECO's sign-off alone
+# Everything from a clean checkout to the sign-off verdict. Every check runs
+# even when an earlier one fails, and the target fails if any did.
+CHECKS = build/checks
+# --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?=
 
-# The project's checks of one layout: results folder, views, out folder
-layout_checks = \
-	tests/run_scan_shift.sh $(1)/6_final.odb $(3)/scan_shift || status=1; \
-	$(OPENROAD_PYTHON) $(SCRIPTS)/layout_checks.py --odb $(1)/6_final.odb \
-	    --floorplan $(RESULTS)/2_floorplan.odb --spef-slow $(1)/6_final.spef \
-	    --spef-fast $(1)/6_final.spef --out $(3)/layout || status=1; \
-	( $(call check_views,$(2),$(1),$(3)) ) || status=1;
-
-signoff: final handoff-base eco-rtl eco-synth
-	mkdir -p $(CHECKS) $(ECO_CHECKS) $(ECO_LOGS)
+signoff: final handoff
+	mkdir -p $(CHECKS)
 	status=0; \
-	$(MAKE) --no-print-directory eco-layout handoff > $(ECO_LOGS)/eco_layout.log 2>&1 & eco_layout=$$!; \
 	$(MAKE) --no-print-directory model || status=1; \
 	formal/run_proof.sh build/formal || status=1; \
 	tests/run_xprop.sh || status=1; \
-	tests/run_rebuild_stall.sh || status=1; \
+	for run in $(DIRECTED); do $$run || status=1; done; \
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_place.odb || status=1; \
-	$(call layout_checks,$(RESULTS),$(HANDOFF_BASE),$(CHECKS)) \
-	if wait $$eco_layout; then eco_status=0; else eco_status=1; fi; \
-	tail -n 5 $(ECO_LOGS)/eco_layout.log; \
-	( status=$$eco_status; \
-	  RTL_DIR=$(CURDIR)/$(ECO_RTL) XPROP_BUILD=$(CURDIR)/$(ECO_CHECKS)/xprop tests/run_xprop.sh || status=1; \
-	  DESIGN_JSON=build/eco/design.json REBUILD_STALL_BUILD=$(CURDIR)/$(ECO_CHECKS)/rebuild_stall tests/run_rebuild_stall.sh || status=1; \
-	  $(OPENROAD_PYTHON) $(SCRIPTS)/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.odb \
-	      --placed $(ECO_RESULTS)/6_final.odb --lanes $(USED_LANES) || status=1; \
-	  $(call layout_checks,$(ECO_RESULTS),$(HANDOFF),$(ECO_CHECKS)) \
-	  signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco || status=1; \
-	  exit $$status ) > $(ECO_CHECKS)/checks.log 2>&1 & eco_checks=$$!; \
+	tests/run_scan_shift.sh $(RESULTS)/6_final.odb $(CHECKS)/scan_shift || status=1; \
+	$(OPENROAD_PYTHON) $(SCRIPTS)/layout_checks.py --odb $(RESULTS)/6_final.odb \
+	    --floorplan $(RESULTS)/2_floorplan.odb --spef-slow $(RESULTS)/6_final.spef \
+	    --spef-fast $(RESULTS)/6_final.spef --out $(CHECKS)/layout || status=1; \
+	$(call check_views,$(HANDOFF),$(RESULTS),$(CHECKS)) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
-	wait $$eco_checks || status=1; \
-	grep -E '^(PASS|FAIL|SIGNOFF|xprop|rebuild_stall|scan|layout|views)' $(ECO_CHECKS)/checks.log || true; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Release 1.2 hands over the ECO's block; release 1.1's views are rebuilt
-# for its own checks
 HANDOFF         = build/handoff
-HANDOFF_BASE    = build/handoff_base
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 
@@ -312,12 +227,8 @@ views = \
 	cp $(1)/6_final.gds $(2)/$(DESIGN).gds; \
 	cp $(1)/6_final.spef $(2)/$(DESIGN).spef
 
-.PHONY: handoff-base
-handoff: eco-layout
-	$(call views,$(ECO_RESULTS),$(HANDOFF))
-
-handoff-base: final
-	$(call views,$(RESULTS),$(HANDOFF_BASE))
+handoff: final
+	$(call views,$(RESULTS),$(HANDOFF))
 
 # Each Liberty view against timing of the routed database at its corner, and
 # the LEF's pins against the final DEF: views, results folder, out folder
@@ -325,7 +236,7 @@ handoff-base: final
 check_views = mkdir -p $(3) && python3 $(SCRIPTS)/check_views.py --views $(1) --results $(2) \
     --out $(3)/views $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) $(call corner_libs,$(corner)))
 check-views: handoff
-	$(call check_views,$(HANDOFF),$(ECO_RESULTS),$(ECO_CHECKS))
+	$(call check_views,$(HANDOFF),$(RESULTS),$(CHECKS))
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT) \

@@ -263,7 +263,9 @@ module s0_interlocks_props
 
   assign request_interlock = locked & u_tracker.from_request & u_tracker.request_read & u_tracker.s4_collides;
 
-  assign request_advance_interlock = u_tracker.s0_beat & u_tracker.lock_request & u_tracker.locked_read
+  // The head advance's own copy of the request interlock. With the second
+  // beat in S0, request_read is the read decision of the locked line.
+  assign request_advance_interlock = locked & u_tracker.lock_request & u_tracker.request_read
                                    & u_tracker.s4_writes_back & u_tracker.s4_beat;
 
   assign return_interlock = locked & u_tracker.from_return & (|(chosen & u_tracker.return_read))

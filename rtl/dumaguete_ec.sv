@@ -240,14 +240,25 @@ module dumaguete_ec
   // Configuration
   // ==========================================================================
 
-  logic coef_received;
+  logic set_received;
   logic configured;
+
+  // Only a set that arrives while CFG_VALID is seen at 1 counts. The load
+  // that a CFG_VALID rise sends starts a fabric cycle after the rise, so it
+  // always arrives after the synchronized level has risen.
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n | !cfg_valid_sync) begin
+      set_received <= 1'b0;
+    end else if (coef_load) begin
+      set_received <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       configured <= 1'b0;
     end else begin
-      configured <= cfg_valid_sync & coef_received & map_ready;
+      configured <= cfg_valid_sync & set_received & map_ready;
     end
   end
 
@@ -678,7 +689,6 @@ module dumaguete_ec
     .pair_lo       (pair_lo),
     .pair_hi       (pair_hi),
     .coef_busy     (coef_busy),
-    .coef_received (coef_received),
     .setup_valid   (setup_valid),
     .setup_context (setup_context),
     .setup_mode    (setup_mode),

@@ -85,9 +85,11 @@ module dumaguete_regs #(
   logic ack_sync;
   logic engine_ready_sync;
 
+  // Kept out of the fabric reset, so that a crossing access taken at the
+  // first edge after a fabric reset sees the core's state
   dumaguete_sync u_core_reset_sync (
     .clk      (fabric_clk),
-    .rst_n    (fabric_srst_n),
+    .rst_n    (1'b1),
     .async_in (core_rst_pin_n),
     .sync_out (core_up)
   );
@@ -106,16 +108,11 @@ module dumaguete_regs #(
     .sync_out (engine_ready_sync)
   );
 
-  // The core reset synchronizer holds a valid sample two edges after reset
-  logic [1:0] startup;
-
   always_ff @(posedge fabric_clk) begin
     if (!fabric_srst_n) begin
       core_up_previous <= 1'b0;
-      startup          <= '0;
     end else begin
       core_up_previous <= core_up;
-      startup          <= {startup[0], 1'b1};
     end
   end
 
@@ -268,7 +265,7 @@ module dumaguete_regs #(
   logic auto_request;
   logic auto_trigger;
   logic auto_start;
-  logic auto_busy;
+  logic auto_hold;
   logic slave_free;
   logic issue;
 
@@ -277,10 +274,11 @@ module dumaguete_regs #(
   // Automatic coefficient load when CFG_VALID rises and when the core leaves reset configured
   assign auto_trigger = (write_ctrl & ahb_hwdata[0] & !cfg_valid) | (core_up & !core_up_previous & cfg_valid);
 
-  // The automatic load occupies the slave, so transfers taken meanwhile wait in the stall state
+  // Transfers taken from the trigger until the acknowledge wait in the stall
+  // state, so the registers cannot change between the trigger and the load
   assign slave_free = address_phase_open | (state == STATE_STALL);
   assign auto_start = auto_request & core_up & !cross_pending & slave_free & !write_pending;
-  assign auto_busy  = auto_start | (cross_pending & cross_auto & !cross_done);
+  assign auto_hold  = auto_trigger | auto_request | (cross_pending & cross_auto & !cross_done);
   assign issue      = (state == STATE_CROSS_START) & core_up;
 
   always_ff @(posedge fabric_clk) begin
@@ -357,7 +355,7 @@ module dumaguete_regs #(
       STATE_ERROR_SECOND: begin
         state_next = STATE_OKAY;
 
-        if (take & auto_busy) begin
+        if (take & auto_hold) begin
           state_next = STATE_STALL;
         end else if (take) begin
           state_next     = dispatch_state;
@@ -367,7 +365,7 @@ module dumaguete_regs #(
       end
 
       STATE_STALL: begin
-        if (!auto_busy) begin
+        if (!auto_hold) begin
           state_next     = dispatch_state;
           dispatch_write = candidate_write;
           load_local     = !candidate_write;
@@ -393,18 +391,17 @@ module dumaguete_regs #(
     endcase
   end
 
-  // HREADYOUT is low in reset and until the core reset state is known, so that no
-  // transfer is taken before the slave can answer it
+  // HREADYOUT is high in reset, as the AHB reset rule requires
   always_ff @(posedge fabric_clk) begin
     if (!fabric_srst_n) begin
       state         <= STATE_OKAY;
       write_pending <= 1'b0;
-      ahb_hreadyout <= 1'b0;
+      ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
     end else begin
       state         <= state_next;
       write_pending <= dispatch_write & (state_next == STATE_OKAY);
-      ahb_hreadyout <= startup[1] & ((state_next == STATE_OKAY) | (state_next == STATE_ERROR_SECOND));
+      ahb_hreadyout <= (state_next == STATE_OKAY) | (state_next == STATE_ERROR_SECOND);
       ahb_hresp     <= (state_next == STATE_ERROR_FIRST) | (state_next == STATE_ERROR_SECOND);
     end
   end

@@ -23,7 +23,6 @@ module dumaguete_solver
   output logic [2:0]          pair_lo,
   output logic [2:0]          pair_hi,
   output logic                coef_busy,
-  output logic                coef_received,
 
   // Rebuild context set-up, in S1 of the admitted REBUILD
   input  logic                setup_valid,
@@ -64,7 +63,6 @@ module dumaguete_solver
     if (!srst_n) begin
       pending       <= 1'b0;
       activated     <= 1'b0;
-      coef_received <= 1'b0;
       pending_lo    <= '0;
       pending_hi    <= '0;
       pending_a_lo  <= '0;
@@ -82,7 +80,6 @@ module dumaguete_solver
 
       if (coef_load) begin
         pending       <= 1'b1;
-        coef_received <= 1'b1;
         pending_lo    <= coef_chan_lo;
         pending_hi    <= coef_chan_hi;
         pending_a_lo  <= coef_a_lo;

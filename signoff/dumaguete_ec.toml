@@ -96,3 +96,15 @@ reason = "request payload, held by the fabric side until the acknowledge toggle 
 scheme = "qualified"
 from   = ["u_reg_cross.xack_rdata*"]
 reason = "read data, held by the core side from its acknowledge toggle until the next request"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The proof that a second beat never stalls rests on the first-beat stall;
+# without it the proof must find the second beat of a return meeting a
+# write-back
+[[fault]]
+patch   = "tests/faults/first_beat_stall.patch"
+command = "formal/run_proof.sh build/formal_fault"
+says    = "s0_interlocks: FAIL"
