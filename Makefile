@@ -152,7 +152,7 @@ xprop:
 
 # Directed runs of the bench and of small benches of their own, kept outside
 # the sign-off bench, which holds at most twelve runs
-DIRECTED = tests/run_rebuild_stall.sh
+DIRECTED = tests/run_rebuild_stall.sh tests/run_coef_pending.sh tests/run_cfg_valid_load.sh tests/run_ahb_reset.sh
 
 directed:
 	for run in $(DIRECTED); do $$run; done

@@ -85,8 +85,8 @@ module dumaguete_regs #(
   logic ack_sync;
   logic engine_ready_sync;
 
-  // Kept out of the fabric reset, so that a crossing access taken at the
-  // first edge after a fabric reset sees the core's state
+  // Kept out of the fabric reset, so that a crossing access taken right
+  // after a fabric reset sees the core's state
   dumaguete_sync u_core_reset_sync (
     .clk      (fabric_clk),
     .rst_n    (1'b1),

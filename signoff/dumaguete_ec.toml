@@ -108,3 +108,24 @@ reason = "read data, held by the core side from its acknowledge toggle until the
 patch   = "tests/faults/first_beat_stall.patch"
 command = "formal/run_proof.sh build/formal_fault"
 says    = "s0_interlocks: FAIL"
+
+# Each directed run of a register or admission rule must fail without it
+[[fault]]
+patch   = "tests/faults/refused_rebuild_skips_wait.patch"
+command = "tests/run_coef_pending.sh"
+says    = "coef_pending: FAIL"
+
+[[fault]]
+patch   = "tests/faults/stale_set_configures.patch"
+command = "tests/run_cfg_valid_load.sh"
+says    = "cfg_valid_load: FAIL"
+
+[[fault]]
+patch   = "tests/faults/core_pin_sync_in_fabric_reset.patch"
+command = "tests/run_ahb_reset.sh"
+says    = "ahb_reset: FAIL"
+
+[[fault]]
+patch   = "tests/faults/load_holds_after_start.patch"
+command = "tests/run_cfg_valid_load.sh"
+says    = "cfg_valid_load: FAIL"

@@ -11,7 +11,7 @@
 #   root    drives the north and the south band's centre node, at equal
 #           distance
 #   bands   in each band a binary H-tree along the long axis, its branches
-#           halving at each level, ends in one tap per column (16 a band)
+#           halving at each level, ends in one tap per column (four a band)
 #   taps    each drives two local levels that cluster the leaf drivers of
 #           its column, so that every register passes the same number of
 #           cells
