@@ -26,7 +26,10 @@ a rebuild return's second beat, a core reset with ``s0_beat`` high and the
 properties for each case, checked the edited netlist of release 1.1 by SAT
 against that netlist with ``s4_writes_back & first_beat`` in the S0
 decision, and proved the patched tracker equal to release 1.1's at 64
-lanes. No fault was found in the patch, the proof or the edits.
+lanes. No fault was found in the patch, the proof or the edits. Rows F1 to
+F3 are faults of release 1.1's RTL found after release 1.2 was prepared; each
+is covered by a directed run that fails on release 1.1's RTL and passes on
+the mended RTL.
 Each row below gives the failing case, its
 severity, the fix in the design as built, and the test or run that covers it.
 Bench runs are named by their ``test`` plusarg.
@@ -212,4 +215,25 @@ E2    minor     Right after a one-cycle core reset  None; section 8.5 of the    
                 After four cycles of reset they
                 never meet (proved by
                 k-induction).
+F1    serious   A REBUILD that the active pair      Every REBUILD waits while a     directed run
+                refuses but a pending set would     set is pending, and is decided  ``coef_pending``
+                serve was answered ERROR at once:   against the pair that is
+                the coefficient-set wait applied    active at its admission
+                only to a REBUILD that was not      (rule 3 of specification
+                refused.                            section 4.2).
+F2    serious   After CFG_VALID was cleared (or     A set counts only when it       directed run
+                the fabric reset) and set again,    arrives while CFG_VALID is      ``cfg_valid_load``
+                the engine was configured by the    seen at 1. Every access taken
+                earlier set before the new one      from the CTRL write waits
+                arrived, and a REBUILD of the new   until the load is
+                pair was answered ERROR. Writes     acknowledged.
+                pipelined behind the CTRL write
+                went ahead of the automatic load.
+F3    minor     ``ahb_hreadyout`` was 0 in a        ``ahb_hreadyout`` is 1 in       directed run ``ahb_reset``
+                fabric reset and up to edge 5, and  reset. The core pin's
+                a FAULT access taken at edge 4      synchronizer is kept out of
+                after a fabric reset alone got      the fabric reset.
+                ERROR, since the fabric reset
+                cleared the synchronizer of the
+                core reset pin.
 ====  ========  ==================================  ==============================  ============================

@@ -179,21 +179,22 @@ engine counts ``ch_credit`` and ``ch_ret_*``       from edge 4
 engine drives ``ch_ret_credit`` high               in the cycles after edges 8 and 9
                                                    (32 lanes) or 8 to 11 (64 lanes)
 controllers count ``ch_ret_credit``                from edge 4 of their own count
-controllers send the first ``ch_credit``           not before edge 8
+first ``ch_credit`` sampled                        at the controller's edge 8 at the
+                                                   earliest
 =================================================  ======================================
 
-The command credit counters are zero after the reset. The controllers grant
-their full queue depth after edge 8, and the engine sends no command before it
-holds a credit.
+The command credit counters are zero after the reset. The controllers then
+grant their full queue depth, and the engine sends no command before it holds
+a credit.
 
 4 AHB-Lite protocol
 ===================
 
 The slave follows AHB-Lite. A transfer is taken at a rising edge of
 ``fabric_clk`` at which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
-all 1. Its data phase follows. ``ahb_hreadyout`` is 1 when idle. An ERROR
-response takes two cycles, the first with ``ahb_hresp`` 1 and
-``ahb_hreadyout`` 0, the second with both at 1.
+all 1. Its data phase follows. ``ahb_hreadyout`` is 1 during a fabric reset
+and whenever the slave is idle. An ERROR response takes two cycles, the first
+with ``ahb_hresp`` 1 and ``ahb_hreadyout`` 0, the second with both at 1.
 
 Accesses are 32-bit words. The responses are listed below.
 
@@ -201,21 +202,30 @@ Accesses are 32-bit words. The responses are listed below.
 Response                Access
 ======================  ======================================================
 OKAY, no wait state     ID, CTRL, STATUS, COEF_PAIR, COEF_LO, COEF_HI
-OKAY after wait states  COEF_LOAD, FT_CLEAR, FAULT[n] (crossing registers)
-ERROR                   crossing register while the core is in reset, or when
+OKAY after wait states  write of COEF_LOAD or FT_CLEAR, read or write of
+                        FAULT[n] (crossing accesses)
+ERROR                   crossing access while the core is in reset, or when
                         the core enters reset during its wait states
 ERROR                   ``ahb_hsize`` other than 2
 ERROR                   unmapped offset
 OKAY, ignored           write to ID or STATUS
-OKAY, data 0            read of COEF_LOAD or FT_CLEAR
+OKAY, data 0, no wait   read of COEF_LOAD or FT_CLEAR, also while the core is
+state                   in reset
 ======================  ======================================================
 
-An access that arrives while an automatic coefficient load crosses waits until
-the load is acknowledged. The number of wait states of a crossing access is
-not fixed. A FAULT access
-passes the crossing both ways, and FT_CLEAR lasts at least 256 ``core_clk``
-cycles. The first transfer after a fabric reset is taken from the 4th
-``fabric_clk`` rising edge after ``fabric_rst_n`` rises.
+An access refused with ERROR at its address (unmapped offset, ``ahb_hsize``
+other than 2, crossing access while the core is in reset) changes nothing. The
+part of an access cut by a core reset during its wait states that may have
+taken effect is given in section 6.2.
+
+An access taken at or after the edge that ends a write setting CFG_VALID, or
+after the fabric side has seen the core leave reset with CFG_VALID at 1, waits
+until the automatic coefficient load is acknowledged. The number of wait
+states of a crossing access is not fixed. A FAULT access passes the crossing
+both ways, and FT_CLEAR lasts at least 256 ``core_clk`` cycles. The first
+transfer after a fabric reset is taken from the 4th ``fabric_clk`` rising edge
+after ``fabric_rst_n`` rises. A transfer started earlier can meet the slave in
+reset and is then lost.
 
 5 Registers
 ===========
@@ -256,7 +266,8 @@ Field                 Description
 ====================  ===================================================================
 CTRL.CFG_VALID        Set by firmware after it has restored the fault state and the
                       coefficients. While it is 0 the engine is not configured.
-                      Setting it sends the coefficient set to the core.
+                      Only a write that changes it from 0 to 1 sends the coefficient
+                      set to the core.
 STATUS.ENGINE_READY   The core is configured (``req_ready`` can rise). Synchronized
                       from ``core_clk``, so it lags by up to three ``fabric_clk`` edges.
 STATUS.CORE_IN_RESET  The core reset pin, synchronized to ``fabric_clk``.
@@ -335,9 +346,8 @@ S0                         A rebuild return goes first, then the oldest other re
 stripe-buffer word         A read in S1 and a write-back in W in one cycle cannot both
                            occur. S0 holds the reading item for a cycle, and the read then
                            returns the written value. At 32 lanes only a first beat is
-                           held. A second beat never meets a write-back of its beat, and
-                           release 1.2 has no interlock for it (release 1.1 has one that
-                           never fires).
+                           held. A second beat never meets a write-back of its beat, so
+                           it is never held.
 old-data buffer            An UPDATE seed whose write would meet a completing UPDATE's read
                            is held at S0 until the read has passed, for one cycle at 64
                            lanes and up to two at 32 lanes.
@@ -359,13 +369,18 @@ map rebuild                After a core reset the fault-table unit reads all 256
 fault map                  The map bit changes at the edge that ends a FAULT write. A
                            request admitted in that cycle or earlier keeps the old bits.
 coefficient set            A set that arrives while a rebuild context is live is pending.
-                           Live rebuilds keep their coefficients, and new REBUILDs wait
-                           until the set is active. A later set replaces a pending one.
+                           Live rebuilds keep their coefficients, and every new REBUILD
+                           waits until the set is active, one that the active pair would
+                           refuse included, and is then decided against the new pair. A
+                           later set replaces a pending one.
 register in a crossing     A crossing access holds the bus with wait states, so no other
                            access starts. The load sent when CFG_VALID is set or when the
-                           core leaves reset holds every access with wait states until it
-                           is acknowledged, so the coefficient registers cannot change
-                           while they cross.
+                           core leaves reset holds every access taken from the edge that
+                           ends the CTRL write, or after the core is seen to leave reset,
+                           with wait states until it is acknowledged. It therefore carries the
+                           coefficient registers as they were at that point, and they
+                           cannot change while they cross. The engine is configured only
+                           once this set has arrived in the core.
 crossing and core reset    An access waiting on the crossing ends with ERROR. A FAULT write
                            or a clear that the core had started may have taken effect in
                            part, so firmware repeats it after the reset.

@@ -439,12 +439,15 @@ when all of the following hold:
 1. The engine is configured (section 8.1).
 2. No live slot holds the same stripe address. A WRITE waits only for live
    slots that are not WRITEs.
-3. A slot is free. A REBUILD that is not refused also needs one of the two
-   rebuild contexts, and no coefficient set may be pending.
+3. A slot is free. Every REBUILD waits while a coefficient set is pending,
+   and one that is not refused also needs one of the two rebuild contexts.
 4. Space is reserved for all that the request will produce. This is
    command-queue space for its read groups, a credit on each channel for each
    read and each later write, and a response entry when it completes at once
    (ERROR).
+5. No FAULT write or FT_CLEAR is in progress on the core side, so that the
+   request is decoded with the fault bits that the access leaves. Every
+   request therefore waits through a clear, about 256 cycles.
 
 Two WRITEs to one stripe can be live together. Their commands pass through the
 same in-order queues, so each channel receives them in request order, and the
@@ -603,11 +606,10 @@ cycle:
 Because S0 chooses again, a rebuild return that arrives during a stall is
 taken first. The second beat of a line at 32 lanes holds S0, since no other
 item may come between the two beats, and it never stalls (section 9.3). The
-first stall above therefore applies to first beats only. Release 1.2 has no
-stall logic for a second beat, and an assertion in the tracker checks in
-every simulation that a second beat never needs a stripe-buffer read while
-the item in S4 writes back its beat. Release 1.1 still carries that
-interlock for requests and for returns, and it never fires.
+first stall above therefore applies to first beats only. The tracker has no
+stall logic for a second beat, and an assertion checks in every simulation
+that a second beat never needs a stripe-buffer read while the item in S4
+writes back its beat.
 
 5.5 Rebuild contexts
 --------------------
@@ -666,7 +668,8 @@ is empty, so ``rsp_valid`` is low for at least one cycle after each transfer
 and a response leaves at most every other cycle. It loads a queued rebuild
 response first, then a rebuild result from S4, then a queued other response,
 then any other result from S4, so other responses leave in completion order. A
-result from S4 goes into its queue when the register does not take it. Other
+result from S4 goes into its queue when the register does not take it. The
+ERROR response of a refused REBUILD is an other response. Other
 responses are held back while a rebuild response is queued or in S4, and while
 a completing rebuild item is in S3. With ``rsp_ready`` high a rebuild result
 therefore finds the register empty at 32 lanes, where rebuilds complete at
@@ -727,9 +730,12 @@ synchronizer of its own to clear its half of the register crossing.
 
 No port accepts a transfer while the logic behind it is in reset. The engine
 is configured when the fabric's CTRL.CFG_VALID, synchronized to the core, is
-1, a coefficient set has arrived since the core reset, and the fault map has
-been rebuilt. ``req_ready`` stays low while the engine is not configured, and
-requests already admitted complete normally.
+1, a coefficient set has arrived since CFG_VALID last rose and since the core
+reset, and the fault map has been rebuilt. ``req_ready`` stays low while the
+engine is not configured, and requests already admitted complete normally. A
+full-stripe write whose line 0 has been admitted completes once the engine is
+configured again, since its lines 1 to 5 wait while ``req_ready`` is low. It
+completes with the fault bits of its admission.
 
 8.2 Core reset alone
 --------------------
@@ -764,7 +770,10 @@ finishes, and its acknowledge is dropped. A clear that is under way runs to its
 end. CFG_VALID at 0 makes the engine unconfigured, so ``req_ready`` falls and
 the admitted requests complete with the fault map and the active set that the
 core keeps. Firmware restores the coefficients and sets CFG_VALID, which sends
-the set and makes the engine configured again.
+the set. The engine is configured again once that set has arrived in the core.
+The fabric side's synchronizer of the core reset pin is not cleared by the
+fabric reset, so the first transfer after the release sees the core's state.
+``ahb_hreadyout`` stays 1 during the reset.
 
 8.4 Both resets
 ---------------
@@ -937,18 +946,15 @@ nine cycles, the limit. The cases are listed below.
   occurs.
 
 A k-induction proof (``formal/s0_interlocks.sby``) confirms this argument
-for release 1.1's RTL at 32 lanes. It covers the tracker and the return
-queue as the core connects them, with every other input free, the core
-reset free after the first cycle and the contents of the slot fields free.
-It shows that neither the request nor the return interlock of a second beat
-can fire, nor the same term in the head advance, together with twelve
-invariants that carry the argument (for example, that the first beat of the
-line in S0 is in S1, and that a beat 1 which writes back in S4 follows a
-beat 0 that wrote back). At 64 lanes ``s0_beat`` is constant 0 and the terms
-are constant false. Release 1.2 removes the interlocks by an ECO on release
-1.1's layout (section 13.5). Its RTL is release 1.1's with the patch
-``eco/s0_interlocks.patch``, which adds one immediate assertion for each
-removed condition.
+at 32 lanes. It covers the tracker and the return queue as the core connects
+them, with every other input free, the core reset free after the first cycle
+and the contents of the slot fields free. It shows that no second beat of a
+request or a return needs a stripe-buffer read while the item in S4 writes
+back its beat, for the take and for the head advance, together with the
+tracker's two assertions and twelve invariants that carry the argument (for
+example, that the first beat of the line in S0 is in S1, and that a beat 1
+which writes back in S4 follows a beat 0 that wrote back). At 64 lanes
+``s0_beat`` is constant 0 and the conditions are constant false.
 
 The bench measured at most nine at 32 lanes, reached in 15 of 98 random seeds.
 If the second beat of an UPDATE seed stalled behind the old-data read of a
@@ -1203,6 +1209,13 @@ from its final layout, the floorplan and scan check, the layout checks
 SRAM macros' typical-only views or on their assumed 4 mW are estimates.
 Release 1.0 (run R31, commit 6d3c898) had the same floorplan and placement
 and the flow's clock-tree builder; its figures are given where they differ.
+
+The RTL that this specification describes has not been laid out yet. It is
+release 1.2's (section 13.5) with three changes: every REBUILD waits while a
+coefficient set is pending (section 4.2), the engine is configured only by a
+set that has arrived since CFG_VALID last rose (section 8.1), and the
+AHB-Lite slave holds ``ahb_hreadyout`` high in a fabric reset and answers a
+crossing access taken at the first edge after it (section 8.3).
 
 13.1 Floorplan
 --------------

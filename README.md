@@ -98,19 +98,24 @@ proof, Verilator 5, Icarus Verilog 13, Python 3 with pytest, and rumur for the M
 ## Use
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
-A whole `make signoff` takes about four and three quarter hours at `NUM_CORES=8`: release 1.1's stages took 3 h 1 min
-in R36, and the views, the ECO and the two sign-offs after them 1 h 41 min in R37. The detailed router's peak is
-about 40 GB in release 1.1's route and ECO stages (16.8 GB in the ECO's window), so nothing else should run beside it.
+A whole `make signoff` took 4 h 12 min at `NUM_CORES=8` for release 1.1 in R36 (3 h 1 min of flow stages, 18 min
+of views and checks, 55 min of sign-off). The detailed router's peak is about 40 GB in the route and ECO stages,
+so nothing else should run beside it.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the interlock proof, the ECO configuration's `lock,design,bench` beside the flow through global placement, `signoff run --early` and the floorplan and scan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages of release 1.1; each restarts from the previous stage's database and is redone when the content of its inputs changes |
-| `make eco-rtl`, `eco-synth`, `eco-layout` | the patched RTL copy, its synthesis for the equivalence check, and the ECO stage on release 1.1's final database (edits and incremental global route, detailed route of the touched nets in a window, the final report and GDS) under the flow variant `eco` |
-| `make signoff` | everything from a clean checkout: release 1.1's database and views, the ECO's layout and views, then for release 1.1 the Murphi models, the proof, the four-state simulation, the directed rebuild-latency run, the floorplan and scan check, the scan shift simulation, the layout checks, the views check and `signoff run`, and for the ECO the same checks on the patched RTL and its layout and `signoff run` of its configuration; it fails if any of them fails |
-| `make handoff` | the ECO's block (release 1.2): GDS, abstract LEF, Liberty for SS, TT and FF, netlists with and without physical cells, SPEF and SDC per mode under `build/handoff/`; `make handoff-base` writes release 1.1's under `build/handoff_base/` |
-| `make check-views` | each Liberty view of the ECO's block against timing of its routed database, and the LEF's pins against the final DEF |
-| `make model`, `make bench`, `make xprop`, `make eco-bench` | the Murphi models, the testbench through `signoff`, the four-state simulation, the testbench on the patched RTL |
+| `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the interlock proof, the directed runs beside the flow through global placement, `signoff run --early` and the floorplan and scan check |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes |
+| `make signoff` | everything from a clean checkout: the block's database and views, the Murphi models, the proof, the four-state simulation, the directed runs, the floorplan and scan check, the scan shift simulation, the layout checks, the views check and `signoff run`; it fails if any of them fails |
+| `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlists with and without physical cells, SPEF and SDC per mode under `build/handoff/` |
+| `make check-views` | each Liberty view against timing of the routed database, and the LEF's pins against the final DEF |
+| `make model`, `make bench`, `make xprop`, `make directed` | the Murphi models, the testbench through `signoff`, the four-state simulation, the directed runs |
+
+The directed runs stand beside the sign-off bench, which holds at most twelve runs: `rebuild_stall` (the
+rebuild latency behind a stalled UPDATE seed, on the bench), and `coef_pending`, `cfg_valid_load` and `ahb_reset`
+on small benches of their own under `tests/` (a REBUILD behind a pending coefficient set, the configuration that a
+CFG_VALID rise sends, and the AHB-Lite slave in and after a fabric reset). Each of the last three has a
+`[[fault]]` in `signoff/dumaguete_ec.toml` under which it must fail.
 
 ## Repository
 
@@ -118,11 +123,11 @@ about 40 GB in release 1.1's route and ECO stages (16.8 GB in the ECO's window),
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the behavioural models of the SRAM macros and the clock-gate cell |
 | `tb/` | the self-checking testbench and the four-state simulation |
-| `eco/` | the release 1.2 ECO: the RTL patch and the edit script of the layout (`make eco-rtl` writes the patched copy and its `design.json` under `build/eco/`) |
-| `formal/` | the proof that the second-beat interlocks never fire |
-| `model/`, `tests/` | the Python reference model with its tests and cases, the Murphi models, the scan shift simulation |
+| `eco/` | the release 1.2 ECO: the RTL patch and the edit script of the layout. With `flow/scripts/functional_eco*.tcl` and `signoff/dumaguete_ec_eco.toml` they run at commit 4a04fe2 (tag `release-1.2`), whose `make signoff` builds and signs off the ECO; today's build and CI do not use them, since `rtl/` holds the patch's change |
+| `formal/` | the proof that no second beat needs a stripe-buffer read while S4 writes back its beat |
+| `model/`, `tests/` | the Python reference model with its tests and cases, the Murphi models, the scan shift simulation, the directed runs with their benches, and the deliberate faults (`tests/faults/`) of the `[[fault]]` entries |
 | `flow/` | ORFS configuration by stage, constraints by mode, floorplan, power grid, scan, clock-tree, ECO and hand-off scripts, the layout and views checks |
-| `signoff/` | the sign-off configurations of release 1.1 and of the ECO, the specification's limits and the list of open items (`pending`) |
+| `signoff/` | the block's sign-off configuration, the release 1.2 ECO's (used at commit 4a04fe2), the specification's limits and the list of open items (`pending`) |
 | `doc/` | specification (with the layout as built in its section 13), interface, integration notes and the design review |
 | `runs/` | the run table (`runs/runs.rst`), a record of each run that decided something, `signoff.csv` and the layout picture |
 
@@ -132,23 +137,25 @@ about 40 GB in release 1.1's route and ECO stages (16.8 GB in the ECO's window),
   not bound that lead; setup and hold on the macros' paths pass at every corner (design review, finding C6).
 - Hold at the fast corner is +2.0 ps in R36's sign-off. The ECO stage repairs hold to 8 ps before its reroute, and
   after it swaps SLVT cells back to LVT only below 2 ps (on the flow's own timing), so the margin is thin.
-- Release 1.2 has not been made: its release run, one `make signoff` from a clean checkout that rebuilds release
-  1.1 and the ECO, is still to be run. Release 1.1 still carries the write-back interlocks of second beats, which
-  never fire.
-- The ECO is metal-only, so it leaves 26 cells without function in place: the OR5 and the AND3 that formed the
-  interlock terms and the three 6-bit slot comparators of the removed `locked_read` (15 XOR2, 6 OR4, 2 NAND2 and
-  an inverter). They still load `held_slot` and the S1 to S3 slots. They go at the next build from the patched RTL
-  (design review, finding E1).
+- The RTL has changed since release 1.2 and is not laid out yet: the second-beat interlocks are taken out in
+  `rtl/` itself, and three faults of release 1.1's RTL are mended (design review, findings F1 to F3). Its bench,
+  coverage, mutants, proof, four-state simulation, directed runs and flow through global placement pass in CI;
+  everything after global placement, and sign-off, waits for the next release run.
+- Release 1.2 is a metal-only ECO, so it leaves 26 cells without function in place: the OR5 and the AND3 that
+  formed the interlock terms and the three 6-bit slot comparators of the removed `locked_read` (15 XOR2, 6 OR4,
+  2 NAND2 and an inverter). They still load `held_slot` and the S1 to S3 slots (design review, finding E1). A
+  layout of the current RTL has none of them.
 - The block has no spare cells: its only tie cells are the three `TIEHIx1` of the reset synchronizers. The
-  release 1.2 ECO needed no new logic; a later metal-only change that does is not possible on this base.
-- The opening comment of `flow/scripts/clock_tree.tcl` says that the band H-tree ends in 16 taps a band; the script
-  and specification section 2.3 build four. The script is an input of the clock-tree stage, whose database release
-  1.2 keeps, so the comment is corrected at the next change that rebuilds that stage.
+  release 1.2 ECO needed no new logic; a later metal-only change that does is not possible on this base, which is
+  why the mended RTL goes through a new layout.
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
-- Five mutants survive (26 of 30 and 19 of 20 caught, above the bars). Each was analysed as not observable at the
-  ports (`runs/r05_synthesis_view.rst`, `runs/r08_place_32.rst`); one changes `rsp_data` only while `rsp_valid`
-  is low, and the bench does not check data without valid.
+- Six mutants of the current RTL survive the sign-off bench (26 of 30 and 18 of 20 caught, above the bars; CI
+  on commit 83ccfeb). Five are those analysed before as not observable at the ports (`runs/r05_synthesis_view.rst`,
+  `runs/r08_place_32.rst`); one changes `rsp_data` only while `rsp_valid` is low, and the bench does not check
+  data without valid. The sixth takes the automatic coefficient load's hold of accesses from the CTRL write until
+  the load starts; the sign-off bench, which stays as it is, does not pipeline a write behind the CTRL write. The
+  directed run `cfg_valid_load` catches it (the `[[fault]]` `tests/faults/load_holds_after_start.patch`).
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
   is a triage aid, not a check.
 - The platform's extraction rules hold one corner, so one SPEF serves every timing corner; the SRAM macros have
