@@ -47,6 +47,7 @@ R34    a4008db    32      final         +6.7       0.0         +1.8    0        
 R35    3a08bd9    32      final         +5.3       0.0         +2.0    0         0       14,952 (final)
 R36    6079fc3    32      final         +5.3       0.0         +2.0    0         0       14,952 (final)
 R37    76e6ef2    32      ECO final     +5.3       0.0         +2.0    0         0       14,952 (final)
+R39    83ccfeb    32      placement     -3.3       -0.004      -9.4    \-        \-      14,065 (placed)
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
@@ -73,6 +74,14 @@ R37 ran the release 1.2 ECO and both sign-offs with ``make signoff`` at
 commit 76e6ef2 on R36's databases, whose stages were not redone; its
 figures are those of the ECO's sign-off, and its DRC figure is the count of
 the ECO's detailed route in its window.
+
+R39 took the RTL after release 1.2 (the interlocks taken out in ``rtl/`` and
+the three faults of design review findings F1 to F3 mended) through the
+flow's placement stage at ``NUM_CORES=8``, from the global placement that
+CI made on commit 83ccfeb, to judge it ahead of its release run. Its figures
+are the detailed placement's own. The same stage of release 1.1 in R38
+read -38.1 ps, -1.42 ns and 13,976 um2, with 74 failing setup endpoints
+against R39's six.
 
 R32 is a trial on R31's clock-tree database with
 ``flow/scripts/cts_rebalance.tcl``, before any repair; no stage ran it, and
