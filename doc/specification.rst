@@ -1435,7 +1435,8 @@ the block that keeps every cell and, fixed, the wires of the 3,734 nets
 that reach within 5 um of a 25.39 x 16.84 um window around the four nets.
 The ECO leaves 26 cells without function in place: the ``OR5`` and the
 ``AND3`` of the removed terms and the three 6-bit slot comparators of the
-removed ``locked_read``. In run R37, on R36's database, the ECO's layout
-signed off with release 1.1's figures: the same setup and hold slack, clock
-tree, port-register skew, slews, cells and IR drop, 13 um less wire and
-8 fewer vias, and 0.001 mW more power.
+removed ``locked_read``. In run R38, the release run of release 1.2 on a
+database rebuilt from a clean checkout, the ECO's layout signed off with
+release 1.1's figures (as in run R37 on R36's database): the same setup and
+hold slack, clock tree, port-register skew, slews, cells and IR drop, 13 um
+less wire and 8 fewer vias, and 0.001 mW more power.

@@ -47,13 +47,14 @@ R34    a4008db    32      final         +6.7       0.0         +1.8    0        
 R35    3a08bd9    32      final         +5.3       0.0         +2.0    0         0       14,952 (final)
 R36    6079fc3    32      final         +5.3       0.0         +2.0    0         0       14,952 (final)
 R37    76e6ef2    32      ECO final     +5.3       0.0         +2.0    0         0       14,952 (final)
+R38    4a04fe2    32      ECO final     +5.3       0.0         +2.0    0         0       14,952 (final)
 R39    83ccfeb    32      placement     -3.3       -0.004      -9.4    \-        \-      14,065 (placed)
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, ``r31_release.rst``, ``r32_rebalance_trial.rst``, ``r33_clock_tree.rst`` (also R34), ``r35_eco_split.rst``, ``r36_release.rst``, ``r37_eco_rehearsal.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, ``r31_release.rst``, ``r32_rebalance_trial.rst``, ``r33_clock_tree.rst`` (also R34), ``r35_eco_split.rst``, ``r36_release.rst``, ``r37_eco_rehearsal.rst``, ``r38_release.rst``, and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
 
 R31 is the release run of release 1.0: one ``make signoff`` from a clean
@@ -74,6 +75,14 @@ R37 ran the release 1.2 ECO and both sign-offs with ``make signoff`` at
 commit 76e6ef2 on R36's databases, whose stages were not redone; its
 figures are those of the ECO's sign-off, and its DRC figure is the count of
 the ECO's detailed route in its window.
+
+R38 is the release run of release 1.2: one ``make signoff`` from a clean
+checkout of commit 4a04fe2 with the release bars. It rebuilt release 1.1's
+database with R36's placement hash, global-route wire length and figures,
+ran the ECO on it and signed off both configurations (SIGNOFF PASS, 29 and
+31 checks). Its figures are the ECO's sign-off's, equal to R37's; the
+Murphi models did not run in it (no ``rumur`` on the machine then) and
+were run on their own afterwards, on the same model files (see its record).
 
 R39 took the RTL after release 1.2 (the interlocks taken out in ``rtl/`` and
 the three faults of design review findings F1 to F3 mended) through the

@@ -11,82 +11,88 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 
 ![Final layout of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The final layout of the release run R36: the six 64x256 macros in one row across the middle, each buffer's low and
-high halves facing each other across a pair channel (P in the west, old data at the centre, Q in the east), the
-fault table at the west edge, and the tracker (dark blue) in the north band and in the gap east of the old-data
-pair.
+The final layout of release 1.2 from its release run R38 (release 1.1's layout of R36 with the ECO's four moved
+pins): the six 64x256 macros in one row across the middle, each buffer's low and high halves facing each other
+across a pair channel (P in the west, old data at the centre, Q in the east), the fault table at the west edge,
+and the tracker (dark blue) in the north band and in the gap east of the old-data pair.
 
 ## Status
 
-Release 1.1 is the commit tagged `release-1.1`. Its design, flow and checks are those of commit 6079fc3, and its
-figures below come from run R36: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean checkout of
-6079fc3 with an empty `build/` (`runs/r36_release.rst`). R36's sign-off step ended **SIGNOFF PASS** under the
-release bars, and every check of the project's own passed, the layout checks among them: `core_clk` arrives at
-335.2 / 352.6 / 378.1 ps (earliest / mean / latest) at the slow corner against 400 ps, with 42.9 ps of skew
-against 60 ps. `signoff/pending` is empty. The block is signed off as the specification defines it.
+The RTL in `rtl/` is release 1.2's with three faults of release 1.1's RTL mended (design review, findings F1 to
+F3), and with the second-beat interlocks taken out of `rtl/` itself rather than by the ECO patch: every REBUILD
+waits while a coefficient set is pending, the engine is configured only by a set that has arrived since
+CFG_VALID last rose, and the AHB-Lite slave holds `ahb_hreadyout` high in reset and answers a crossing access
+taken at edge 4 after a fabric reset. It is not laid out yet. CI passes on it (commit b831fd5: bench, coverage,
+mutants, proof, four-state simulation, the directed runs and the flow through global placement), and run R39
+took it through the placement stage at -3.3 ps. Its release run, one `make signoff` from a clean checkout, lays
+it out and signs it off; until then the layout figures below are those of releases 1.2 and 1.1.
 
-Release 1.1 differs from release 1.0 in the clock-tree stage and the ECO stage. The clock-tree stage builds the
-`core_clk` tree of specification section 2.3 (`flow/scripts/clock_tree.tcl`): a trunk from the west pin to a
-root at the core's centre, an H-tree in each band to eight taps, two local levels and a copy of each clock gate
-per placed cluster of its registers, balanced by sizing after the last leaf step, so that every register is nine
-cells from the pin. The ECO stage's slew step splits the loads of a driver at its largest size into groups, each
-behind a buffer at the group's centre (`runs/r35_eco_split.rst`). Release 1.0 (tag `release-1.0` on commit
-dafc240, which records run R31; its design and flow are those of commit 6d3c898) kept the flow's tree builder; it
-ended SIGNOFF PASS as well, but its layout checks failed on the `core_clk` insertion delay (507.6 ps) and skew
-(126.4 ps), so it was not signed off as the specification defines it.
+Release 1.2 is the commit tagged `release-1.2`, 4a04fe2, and run R38 built it: one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty `build/` (`runs/r38_release.rst`).
+It is release 1.1's layout with the two write-back interlocks of second beats in S0 (specification sections 5.4
+and 9.3) taken out by a metal-only functional ECO: a k-induction proof (`formal/s0_interlocks.sby`) shows that
+they can never fire with release 1.1's RTL, the RTL patch `eco/s0_interlocks.patch` adds an assertion for each
+removed condition, and the ECO stage (`flow/scripts/functional_eco.tcl` with the edit script
+`eco/s0_interlocks.tcl`) moves four input pins of release 1.1's final layout to other existing nets and routes
+only the nets whose pins changed. R38 rebuilt release 1.1's database with R36's placement hash, global-route
+wire length and figures, and both sign-offs ended **SIGNOFF PASS** under the release bars: release 1.1's (29
+checks) and the ECO's (`signoff/dumaguete_ec_eco.toml`, 31 checks, with a `[frozen]` table against release
+1.1's final database that found no change to ports, pins, outline, clock tree, cells or placement and 6 nets
+rerouted, and the ECO's netlist proved equal to the resynthesized patched RTL). Every project check passed on
+both layouts. The Murphi models did not run in R38, since the machine had no `rumur` then, so `make` exited 2;
+they were run on their own afterwards on the same model files and pass with R36's state counts.
 
-Release 1.2 is prepared as a functional ECO on release 1.1, and has not been made yet. It takes out the two
-write-back interlocks of second beats in S0 (specification sections 5.4 and 9.3), which a k-induction proof
-(`formal/s0_interlocks.sby`) shows can never fire with release 1.1's RTL. Release 1.1's RTL, flow scripts and
-sign-off configuration stay as they are, so `make` rebuilds its database. The RTL change is the patch
-`eco/s0_interlocks.patch`, which `make` applies to a copy under `build/eco/rtl`, with an assertion for each
-removed condition. The ECO stage (`flow/scripts/functional_eco.tcl` with the edit script `eco/s0_interlocks.tcl`)
-moves four input pins of release 1.1's final layout to other existing nets, adds, removes, resizes and moves no
-cell, and routes only the nets whose pins changed. Its sign-off configuration is `signoff/dumaguete_ec_eco.toml`,
-with the same limits, the patched RTL as the design, a `[frozen]` table against release 1.1's final database and
-the ECO plan's counts as goals. Run R37 (`runs/r37_eco_rehearsal.rst`) ran `make signoff` at commit 76e6ef2 on
-R36's databases: both configurations ended **SIGNOFF PASS**, every project check passed on both layouts, the
-frozen check found no change to ports, pins, outline, clock tree, cells or placement with 6 nets rerouted, and
-the equivalence check proved the ECO's netlist equal to the resynthesized patched RTL. The ECO's layout has R36's
-timing, slew, clock, cell and IR figures; its power is 0.001 mW higher and its wire 13 um shorter. R37 did not
-rebuild release 1.1's database, so it is not the release run, which is still to come.
+Release 1.1 (tag `release-1.1`; design, flow and checks of commit 6079fc3, run R36) differs from release 1.0 in
+the clock-tree stage and the ECO stage. The clock-tree stage builds the `core_clk` tree of specification section
+2.3 (`flow/scripts/clock_tree.tcl`): a trunk from the west pin to a root at the core's centre, an H-tree in each
+band to four taps, two local levels and a copy of each clock gate per placed cluster of its registers, balanced by
+sizing after the last leaf step, so that every register is nine cells from the pin. The ECO stage's slew step
+splits the loads of a driver at its largest size into groups, each behind a buffer at the group's centre
+(`runs/r35_eco_split.rst`). R36's sign-off ended **SIGNOFF PASS** under the release bars with every check of the
+project's own passing. Release 1.0 (tag `release-1.0` on commit dafc240, which records run R31; its design and
+flow are those of commit 6d3c898) kept the flow's tree builder; it ended SIGNOFF PASS as well, but its layout
+checks failed on the `core_clk` insertion delay (507.6 ps) and skew (126.4 ps), so it was not signed off as the
+specification defines it.
 
 ## Targets and measured results
 
 The figures of release 1.0 are from run R31 at commit 6d3c898, those of release 1.1 from run R36 at commit
-6079fc3, and those of the ECO on release 1.1 from run R37 at commit 76e6ef2. Figures that rest on the SRAM macros'
-typical-only timing view or on their assumed 4 mW are estimates.
+6079fc3, and those of release 1.2 from run R38 at commit 4a04fe2; release 1.2's sign-off of release 1.1's
+rebuilt database gave every figure of the release 1.1 column again. The current RTL is not laid out; its column
+gives what CI measured on commit b831fd5. Figures that rest on the SRAM macros' typical-only timing view or on
+their assumed 4 mW are estimates.
 
-| target | specification | release 1.0 (R31) | release 1.1 (R36) | ECO on release 1.1 (R37) |
-|---|---|---|---|---|
-| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) | the same |
-| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) | the same |
-| detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) | 0 in the ECO's window (four passes) |
-| routing, lvs, drc (sign-off) | pass | pass | pass | pass |
-| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) | the same |
-| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) | the same |
-| clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps | the same |
-| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) | the same |
-| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF | the same |
-| die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same | the same |
-| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) | the same |
-| SLVT share | at most 32% of cells | 5.27% | 3.37% | the same |
-| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | the same | the same |
-| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same | the same |
-| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | the same | 100% of 1,162 lines and 446 branches |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | the same | the same, with the same five survivors |
-| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) | 99.7 mW (estimate; 99.667 against 99.666 mW) |
-| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) | the same |
-| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass | pass (equivalence against the resynthesized patched RTL) |
-| scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same | the same |
-| hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass | pass |
-| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same | the same |
-| frozen layout (ECO) | no change but the ECO's | - | - | pass: 0 cells added, removed, resized or moved, 6 nets rerouted |
-| interlock proof | - | - | - | 15 of 15 properties proved by k-induction (release 1.1's RTL) |
+| target | specification | release 1.0 (R31) | release 1.1 (R36) | release 1.2 (R38) | current RTL (CI) |
+|---|---|---|---|---|---|
+| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) | the same | not laid out |
+| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) | the same | not laid out |
+| detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) | 0 in the functional ECO's window (four passes), on release 1.1's layout | not laid out |
+| routing, lvs, drc (sign-off) | pass | pass | pass | pass | not laid out |
+| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) | the same | not laid out |
+| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) | the same | not laid out |
+| clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps | the same | not laid out |
+| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) | the same | not laid out |
+| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF | the same | not laid out |
+| die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same | the same | the same outline at the floorplan |
+| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) | the same | 52.00% (floorplan check) |
+| SLVT share | at most 32% of cells | 5.27% | 3.37% | the same | not laid out |
+| sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | the same | the same | the same |
+| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same | the same | the same |
+| line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | the same | 100% of 1,162 lines and 446 branches | 100% of 1,163 lines and 449 branches |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | the same | the same, with the same five survivors | 26 of 30, 18 of 20 (six survivors, see open items) |
+| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) | 99.7 mW (estimate; 99.667 against 99.666 mW) | not laid out |
+| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) | the same | not laid out |
+| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass | pass (equivalence against the resynthesized patched RTL) | not run (after synthesis and layout) |
+| scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same | the same | 32 chains stitched at global placement (floorplan and scan check) |
+| hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass | pass | not laid out |
+| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same | not run in R38 (no `rumur` then); the same model files pass on their own afterwards with the same counts | not run (CI does not run them) |
+| frozen layout (ECO) | no change but the ECO's | - | - | pass: 0 cells added, removed, resized or moved, 6 nets rerouted | - |
+| second-beat proof | - | - | - | 15 of 15 properties proved by k-induction (release 1.1's RTL) | 17 of 17 properties proved by k-induction |
+| directed runs | - | `rebuild_stall` | the same | the same | `rebuild_stall`, `coef_pending`, `cfg_valid_load` and `ahb_reset` pass, and each of the last three fails under its `[[fault]]` |
 
 Against release 1.0, release 1.1 has 2,431 clock-tree cells instead of 4,797 (no dummy loads in `core_clk`'s
 tree, 1,368 clock-gate copies), 4,366 hold buffers instead of 8,177, 14,952 um2 of cells instead of 15,499 and
-93,403 standard cells instead of 99,118 (`runs/r36_release.rst`).
+93,403 standard cells instead of 99,118 (`runs/r36_release.rst`); release 1.2 keeps them.
 
 ## Tools
 
@@ -99,7 +105,8 @@ proof, Verilator 5, Icarus Verilog 13, Python 3 with pytest, and rumur for the M
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
 A whole `make signoff` took 4 h 12 min at `NUM_CORES=8` for release 1.1 in R36 (3 h 1 min of flow stages, 18 min
-of views and checks, 55 min of sign-off). The detailed router's peak is about 40 GB in the route and ECO stages,
+of views and checks, 55 min of sign-off), and 5 h 22 min for release 1.2 in R38, with the ECO and its sign-off and
+with other runs sharing the machine. The detailed router's peak is about 40 GB in the route and ECO stages,
 so nothing else should run beside it.
 
 | command | what it does |
