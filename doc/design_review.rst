@@ -227,8 +227,12 @@ F2    serious   After CFG_VALID was cleared (or     A set counts only when it   
                 earlier set before the new one      from the CTRL write waits
                 arrived, and a REBUILD of the new   until the load is
                 pair was answered ERROR. Writes     acknowledged.
-                pipelined behind the CTRL write
-                went ahead of the automatic load.
+                pipelined behind the CTRL write     While the core is in reset,
+                went ahead of the automatic load.   no load is sent, the accesses
+                                                    after the write get at most
+                                                    two wait states, and the load
+                                                    and its hold follow the core's
+                                                    release.
 F3    minor     ``ahb_hreadyout`` was 0 in a        ``ahb_hreadyout`` is 1 in       directed run ``ahb_reset``
                 fabric reset and up to edge 5, and  reset. The core pin's
                 a FAULT access taken at edge 4      synchronizer is kept out of

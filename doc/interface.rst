@@ -220,12 +220,14 @@ taken effect is given in section 6.2.
 
 An access taken at or after the edge that ends a write setting CFG_VALID, or
 after the fabric side has seen the core leave reset with CFG_VALID at 1, waits
-until the automatic coefficient load is acknowledged. The number of wait
-states of a crossing access is not fixed. A FAULT access passes the crossing
-both ways, and FT_CLEAR lasts at least 256 ``core_clk`` cycles. The first
-transfer after a fabric reset is taken from the 4th ``fabric_clk`` rising edge
-after ``fabric_rst_n`` rises. A transfer started earlier can meet the slave in
-reset and is then lost.
+until the automatic coefficient load is acknowledged. While
+STATUS.CORE_IN_RESET is 1, a write setting CFG_VALID sends no load: the
+accesses after it get at most two wait states, and the load and its hold follow
+the core's release. The number of wait states of a crossing access is not
+fixed. A FAULT access passes the crossing both ways, and FT_CLEAR lasts at
+least 256 ``core_clk`` cycles. The first transfer after a fabric reset is taken
+from the 4th ``fabric_clk`` rising edge after ``fabric_rst_n`` rises. A
+transfer started earlier can meet the slave in reset and is then lost.
 
 5 Registers
 ===========
@@ -380,7 +382,10 @@ register in a crossing     A crossing access holds the bus with wait states, so 
                            with wait states until it is acknowledged. It therefore carries the
                            coefficient registers as they were at that point, and they
                            cannot change while they cross. The engine is configured only
-                           once this set has arrived in the core.
+                           once this set has arrived in the core. While STATUS.CORE_IN_RESET
+                           is 1, a CTRL write setting CFG_VALID sends no load: the accesses
+                           after it get at most two wait states, and the load and its hold
+                           follow the core's release.
 crossing and core reset    An access waiting on the crossing ends with ERROR. A FAULT write
                            or a clear that the core had started may have taken effect in
                            part, so firmware repeats it after the reset.
