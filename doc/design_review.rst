@@ -199,13 +199,13 @@ C12   minor     Clock power may rise: the copies'   None; measured.             
 C13   minor     The tree builder's scope and order  The builder runs with           T8 log (one clock root,
                 were not stated.                    ``-clk_nets fabric_clk`` and    156 sinks)
                                                     before the balance.
-E1    minor     The ECO plan named two cells left   None in the layout: a metal-    ECO stage log (26 cells
-                without a load, but 24 more feed    only change removes no cell.    listed); open item of the
-                only one of them: the three 6-bit   The stage now lists every cell  README
-                slot comparators of the removed     left without function. They
-                ``locked_read``. They still load    go at the next build from the
-                ``held_slot`` and the S1 to S3      patched RTL.
-                slots and toggle.
+E1    minor     The ECO plan named two cells left   None in release 1.2's layout:   ECO stage log (26 cells
+                without a load, but 24 more feed    a metal-only change removes no  listed); open item of the
+                only one of them: the three 6-bit   cell. The stage lists every     README; run R41
+                slot comparators of the removed     cell left without function.
+                ``locked_read``. They still load    Release 1.3, built from the
+                ``held_slot`` and the S1 to S3      RTL without the interlocks,
+                slots and toggle.                   has none of them.
 E2    minor     Right after a one-cycle core reset  None; section 8.5 of the        none in the project; the
                 the old-data write of an UPDATE     specification sets the core     bench's reset tests hold
                 seed and the old-data read of a     reset's minimum length at       the reset for the

@@ -219,7 +219,7 @@ never gated, so that they stay within the port-register skew window.
 
 Flip-flops outside the reset synchronizers are swapped to ``SDFH`` after the
 floorplan and stitched after global placement into 32 chains of one clock
-each. Chain 0 holds the 154 ``fabric_clk`` flip-flops, and chains 1 to 31
+each. Chain 0 holds the 152 ``fabric_clk`` flip-flops, and chains 1 to 31
 hold the ``core_clk`` flip-flops, 616 or 617 each. After global placement
 each core chain takes a horizontal band and runs east along its lower half
 and back west along its upper half, so that both ends lie at the west edge,
@@ -838,7 +838,7 @@ are always available, which is 500 lines per 1,000 cycles at 32 lanes and
 per stripe.
 
 The sign-off goal for this workload is 500 lines per 1,000 cycles at the
-design's 32 lanes. The bench measures 501 (run R36).
+design's 32 lanes. The bench measures 501 (runs R36 and R41).
 
 9.2 Rate limits
 ---------------
@@ -1096,9 +1096,11 @@ the testbench measures.
 The flow's final report also prints a static drop, which is not this
 check. It uses the flow's default switching activity for every net, the
 slow corner's libraries (whose leakage is several times the typical
-corner's) and the macros' own Liberty power. In release 1.1 (run R36) it
-printed 4.11% on ``VDD`` (25.9 mV) and 4.06% on ``VSS`` (25.6 mV) at
-176 mW, against sign-off's 1.47% and 1.36% at 99.7 mW; in release 1.0
+corner's) and the macros' own Liberty power. In release 1.3 (run R41) it
+printed 4.45% on ``VDD`` (28.0 mV) and 4.68% on ``VSS`` (29.5 mV) at
+176 mW, against sign-off's 1.47% and 1.36% at 99.9 mW; in release 1.1
+(run R36), 4.11% and 4.06% at 176 mW, against 1.47% and 1.36% at 99.7 mW;
+in release 1.0
 (run R31), 4.23% and 4.36% at 183 mW, against 1.47% and 1.37% at
 105.5 mW. The flow's figure
 describes a block whose every net toggles at the default rate, above the
@@ -1201,21 +1203,23 @@ floorplan and scan check    macro row and orientations, keep-outs, pin edges,
 13 As built
 ===========
 
-The figures of this section come from run R36, the release run of
-release 1.1: one ``make signoff`` from a clean checkout of commit 6079fc3
+The figures of this section come from run R41, the release run of
+release 1.3: one ``make signoff`` from a clean checkout of commit e244e0f
 with an empty ``build/``, whose record lists the run in full. They are read
 from its final layout, the floorplan and scan check, the layout checks
 (``flow/scripts/layout_checks.py``) and sign-off. Figures that rest on the
 SRAM macros' typical-only views or on their assumed 4 mW are estimates.
-Release 1.0 (run R31, commit 6d3c898) had the same floorplan and placement
-and the flow's clock-tree builder; its figures are given where they differ.
 
-The RTL that this specification describes has not been laid out yet. It is
-release 1.2's (section 13.5) with three changes: every REBUILD waits while a
-coefficient set is pending (section 4.2), the engine is configured only by a
-set that has arrived since CFG_VALID last rose (section 8.1), and the
-AHB-Lite slave holds ``ahb_hreadyout`` high in a fabric reset and answers a
-crossing access taken at the first edge after it (section 8.3).
+Release 1.3 lays out the RTL that this specification describes. Its RTL is
+release 1.2's (section 13.5) with the second-beat interlocks taken out in
+the RTL itself and three changes: every REBUILD waits while a coefficient
+set is pending (section 4.2), the engine is configured only by a set that
+has arrived since CFG_VALID last rose (section 8.1), and the AHB-Lite slave
+holds ``ahb_hreadyout`` high in a fabric reset and answers a crossing
+access taken at the first edge after it (section 8.3). Its floorplan, clock
+tree and flow are those of release 1.1 (run R36, commit 6079fc3), whose
+figures are given where they help; release 1.0 (run R31, commit 6d3c898)
+had the same floorplan and the flow's clock-tree builder.
 
 13.1 Floorplan
 --------------
@@ -1248,22 +1252,23 @@ fault table to the P pair           at least 14 um   21.016 um (rows, halo and
                                     of rows          pin escape)
 east strip                          29.4 um          29.390 um
 rows below and above the macros     26.1, 27.1 um    26.08, 27.07 um
-utilization at the floorplan        52%              51.78%
-utilization of the final layout     (none)           55.15% (14,952.2 um2 of
+utilization at the floorplan        52%              52.00% (R36 51.78%)
+utilization of the final layout     (none)           55.31% (15,023.1 um2 of
                                                      cells, 9,687.7 um2 of
                                                      macros over 44,676.3 um2;
-                                                     R31 56.38%)
-standard cells                      about 92,100     93,403 (and 146,378 tap,
+                                                     R36 55.15%, R31 56.38%)
+standard cells                      about 92,100     94,216 (and 147,653 tap,
                                                      fill and decap cells;
-                                                     R31 99,118)
-SLVT share of cells                 at most 32%      3.37% (3,150 cells; R31
-                                                     5.27%)
+                                                     R36 93,403, R31 99,118)
+SLVT share of cells                 at most 32%      3.22% (3,036 cells; R36
+                                                     3.37%, R31 5.27%)
 ==================================  ===============  ==========================
 
-Sign-off counts 76,216 cells without buffers and ties against its bound of
-156,000 (104,000 planned). The final count is 1,303 cells above the estimate
-of section 10.1. It holds the clock trees' 2,431 cells (13.2) and 4,366 hold
-buffers; R31 had 4,797 clock-tree cells and 8,177 hold buffers.
+Sign-off counts 77,293 cells without buffers and ties against its bound of
+156,000 (104,000 planned). The final count is 2,116 cells above the estimate
+of section 10.1. It holds the clock trees' 2,451 cells (13.2) and 4,074 hold
+buffers; R36 had 2,431 clock-tree cells and 4,366 hold buffers, and R31
+4,797 and 8,177.
 
 13.2 Clock tree
 ---------------
@@ -1302,9 +1307,11 @@ takes every clock wire as M5, overstates the trunk and band wires
 (127.7 ps from the pin to the root's output on the final layout, 141.4 ps
 at the stage), while the spread grows by 14.5 ps. The stage's budget for
 this tree is therefore 411 ps latest and 45 ps spread, with R33's loss
-carried, and T8 is inside it. R36 builds the same tree, and its final
-layout differs from R33's by the ECO stage's edits. Its latest and earliest
-register split as listed below, in ps, on its final layout.
+carried, and T8 is inside it. R36 and R41 build the same tree, and R36's
+final layout differs from R33's by the ECO stage's edits. R36's latest and
+earliest register split as listed below, in ps, on its final layout; the
+split was not taken again in R41, whose latest and earliest register
+arrive at 370.4 and 333.0 ps.
 
 ================================  ===============  ===============
 Part                              Latest           Earliest
@@ -1321,41 +1328,44 @@ clock passes nine cells from the pin: the buffer at the pin, the trunk's
 repeaters and the root, two band levels and a tap, two local levels and its
 leaf driver, which is a copy of its clock gate or a leaf buffer
 (section 2.3). The clock trees' cells in the final layout are, as
-``flow/scripts/clock_tail.py`` counts them: 1,504 clock gates (the 136 of
-the RTL and 1,368 copies), 906 SLVT buffers (436 ``BUFx12f``, 309 ``BUFx8``,
-156 ``BUFx10`` and five ``BUFx16f``), the seven SRAM clock buffers (LVT
-``BUFx12f``) and the 14 dummy loads of ``fabric_clk``'s tree: 2,431 cells,
-against R31's 4,797 (3,347 buffers, 1,307 dummy loads, 136 gates and seven
-SRAM clock buffers). The arrivals at the register clock pins, with the
-SDC's derates on the extracted final layout, are listed below in ps.
+``flow/scripts/clock_tail.py`` counts them: 1,524 clock gates (the 136 of
+the RTL and 1,388 copies), 905 SLVT buffers (423 ``BUFx12f``, 288 ``BUFx8``,
+156 ``BUFx10`` and 38 ``BUFx16f``), the seven SRAM clock buffers (LVT
+``BUFx12f``) and the 15 dummy loads of ``fabric_clk``'s tree: 2,451 cells,
+against R36's 2,431 and R31's 4,797 (3,347 buffers, 1,307 dummy loads, 136
+gates and seven SRAM clock buffers). The arrivals at the register clock
+pins, with the SDC's derates on the extracted final layout, are listed
+below in ps.
 
 ==============  ======  ========  =====  ======  =====  ===========  ===========
 Clock           Corner  Earliest  Mean   Latest  Skew   SRAM mean    Worst clock
                                                                      pin slew
 ==============  ======  ========  =====  ======  =====  ===========  ===========
-``core_clk``    SS      335.2     352.6  378.1   42.9   287.8        65.4
-``core_clk``    FF      236.4     249.7  265.8   29.4   208.1        37.9
-``fabric_clk``  SS      72.2      73.7   75.9    3.7    \-           \-
-``fabric_clk``  FF      44.6      46.3   48.8    4.2    \-           \-
+``core_clk``    SS      333.0     348.5  370.4   37.4   284.5        55.0
+``core_clk``    FF      234.0     246.0  265.0   31.1   205.1        30.5
+``fabric_clk``  SS      74.1      78.1   81.8    7.7    \-           \-
+``fabric_clk``  FF      45.5      50.0   54.1    8.6    \-           \-
 ==============  ======  ========  =====  ======  =====  ===========  ===========
 
 The tree meets both targets of section 2.3 at the slow corner: the latest
-arrival is 21.9 ps under 400 ps, and the skew 17.1 ps under 60 ps (R31:
-507.6 and 126.4 ps). The first and the 99th percentile of the register
-arrivals at the slow corner lie at 338.2 and 370.6 ps (32.4 ps apart; R31
-80.1 ps). The latest percent of the registers (191, from 370.6 ps) lie
-behind 19 leaf drivers, most of them gates of the data and parity queues'
-entries in the south band below and east of the old-data pair; the latest
-is a gate of parity queue entry 1, chunk 1. The earliest percent (335.2 to 338.2 ps)
-are 165 ungated registers in the north-east corner and three clusters of
-the egress and the multiplier array. The figures of this paragraph are
+arrival is 29.6 ps under 400 ps, and the skew 22.6 ps under 60 ps (R36:
+378.1 and 42.9 ps; R31: 507.6 and 126.4 ps). The first and the 99th
+percentile of the register arrivals at the slow corner lie at 335.3 and
+363.7 ps (28.4 ps apart; R36 32.4 ps, R31 80.1 ps). The latest percent of
+the registers (191, from 363.7 ps) lie behind 31 leaf drivers, most of them
+copies of the tracker slots' field gates east of the old-data pair (x = 266
+to 308 um, y = 55 to 90 um) and gates of the egress entries' data groups
+at x = 317 to 324 um; the latest is a copy of the field gate of tracker
+slot 9. The earliest percent (333.0 to 335.3 ps) are 112 ungated registers
+and clusters of the egress entries' first data groups in the north-west
+and of the multiplier array's P products. The figures of this paragraph are
 printed by ``flow/scripts/clock_tail.py`` from the layout checks' table of
-clock pins. The SRAMs are clocked 64.8 ps ahead of the registers' mean at
-the slow corner and 41.6 ps at the fast corner (R31 44.3 and 26.5 ps), a
-lead that the tree does not bound (Dumaguete-EC Design Review, finding C6);
-setup and hold on the macros' paths pass at every corner. The worst
-register clock pin at the typical corner is 46.2 ps against sign-off's
-60 ps.
+clock pins. The SRAMs are clocked 64.0 ps ahead of the registers' mean at
+the slow corner and 40.9 ps at the fast corner (R36 64.8 and 41.6 ps, R31
+44.3 and 26.5 ps), a lead that the tree does not bound (Dumaguete-EC Design
+Review, finding C6); setup and hold on the macros' paths pass at every
+corner. The worst register clock pin at the typical corner is 38.7 ps
+against sign-off's 60 ps.
 
 13.3 Power grid
 ---------------
@@ -1380,8 +1390,8 @@ Integration Notes, section 10.1).
 The M5 straps reach the M8 mesh through stacked vias of 8 rows of cuts.
 The static IR drop at the sustained workload is 1.47% on ``VDD`` (10.3 mV)
 and 1.36% on ``VSS`` (9.55 mV), both at the fault table's SRAM, against 3%
-per rail; the block's power is 99.7 mW (R31: 1.47% and 1.37% at
-105.5 mW). Both are estimates (section 10.5).
+per rail; the block's power is 99.9 mW (R36: the same drops at 99.7 mW;
+R31: 1.47% and 1.37% at 105.5 mW). Both are estimates (section 10.5).
 
 13.4 Timing margins
 -------------------
@@ -1391,18 +1401,19 @@ The margins that sign-off measured on the final layout are listed below.
 ==================================  ===============  ===============================
 Item                                Limit            As built
 ==================================  ===============  ===============================
-setup, ``func``                     0 ps             +5.3 ps SS, +132.8 TT, +191.7 FF
-hold, ``func``                      0 ps             +2.0 ps FF, +8.6 SS, +6.7 TT
-port-register skew, ``core_clk``    41.65 ps         16.4 ps SS, 12.7 TT, 12.2 FF
-signal slew                         320 ps           282.6 ps SS, 259.0 TT, 267.4 FF
-output capacitance                  23.04 fF         14.70 fF FF
-clock-pin slew at TT                60 ps            46.2 ps
+setup, ``func``                     0 ps             +6.3 ps SS, +122.2 TT, +185.4 FF
+hold, ``func``                      0 ps             +6.1 ps FF, +14.5 SS, +13.1 TT
+port-register skew, ``core_clk``    41.65 ps         14.6 ps SS, 12.6 TT, 11.3 FF
+signal slew                         320 ps           276.6 ps SS, 277.7 TT, 292.9 FF
+output capacitance                  23.04 fF         15.16 fF FF
+clock-pin slew at TT                60 ps            38.7 ps
 ==================================  ===============  ===============================
 
-Release 1.0 (R31) had +4.7 ps of setup at SS and +5.4 ps of hold at FF,
-35.5 ps of port-register skew at SS and 38.2 ps of clock-pin slew at TT.
-Both timing margins are thin: the ECO stage repairs hold to 8 ps and setup
-to 5 ps before its reroute, and the reroute moves them by a few ps.
+Release 1.1 (R36) had +5.3 ps of setup at SS and +2.0 ps of hold at FF,
+16.4 ps of port-register skew at SS and 46.2 ps of clock-pin slew at TT;
+release 1.0 (R31) +4.7 ps, +5.4 ps, 35.5 ps and 38.2 ps. Both timing
+margins are thin: the ECO stage repairs hold to 8 ps and setup to 5 ps
+before its reroute, and the reroute moves them by a few ps.
 
 13.5 Release 1.2 ECO
 --------------------
@@ -1440,3 +1451,5 @@ database rebuilt from a clean checkout, the ECO's layout signed off with
 release 1.1's figures (as in run R37 on R36's database): the same setup and
 hold slack, clock tree, port-register skew, slews, cells and IR drop, 13 um
 less wire and 8 fewer vias, and 0.001 mW more power.
+Release 1.3 is a new layout of the RTL without the interlocks, so it has
+neither these edits nor the 26 cells.

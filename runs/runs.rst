@@ -49,12 +49,14 @@ R36    6079fc3    32      final         +5.3       0.0         +2.0    0        
 R37    76e6ef2    32      ECO final     +5.3       0.0         +2.0    0         0       14,952 (final)
 R38    4a04fe2    32      ECO final     +5.3       0.0         +2.0    0         0       14,952 (final)
 R39    83ccfeb    32      placement     -3.3       -0.004      -9.4    \-        \-      14,065 (placed)
+R40    b831fd5    32      route         \-         \-          \-      0         \-      \-
+R41    e244e0f    32      final         +6.3       0.0         +6.1    0         0       15,023 (final)
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
 ``r03_place_32.rst``, ``r04_place_32.rst``, ``r06_place_32.rst``,
 ``r07_place_32.rst``, ``r08_place_32.rst``, ``r09_clock_tree.rst``,
-``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, ``r31_release.rst``, ``r32_rebalance_trial.rst``, ``r33_clock_tree.rst`` (also R34), ``r35_eco_split.rst``, ``r36_release.rst``, ``r37_eco_rehearsal.rst``, ``r38_release.rst``, and ``r05_synthesis_view.rst``
+``r10_global_route.rst``, ``r11_pin_order.rst``, ``r12_clock_tree_route.rst``, ``r13_logic_checks.rst``, ``r14_place_32.rst``, ``r15_pair_floorplan.rst``, ``r16_rtl_check.rst``, ``r17_clock_tree_pairs.rst``, ``r18_first_full_pass.rst``, ``r19_signoff_global_route.rst``, ``r20_scan_restitch.rst``, ``r21_leaf_bands.rst``, ``r22_make_signoff.rst``, ``r23_clock_tree_leaves.rst``, ``r25_clock_gates.rst``, ``r26_routed_closure.rst``, ``r27_split_leaves_eco.rst``, ``r28_eco_fresh_route.rst``, ``r29_eco_guides.rst``, ``r30_eco_slew.rst``, ``r31_release.rst``, ``r32_rebalance_trial.rst``, ``r33_clock_tree.rst`` (also R34), ``r35_eco_split.rst``, ``r36_release.rst``, ``r37_eco_rehearsal.rst``, ``r38_release.rst``, ``r41_release.rst`` (also R40), and ``r05_synthesis_view.rst``
 for the bench run of the synthesized view that found a simulation mismatch.
 
 R31 is the release run of release 1.0: one ``make signoff`` from a clean
@@ -91,6 +93,16 @@ CI made on commit 83ccfeb, to judge it ahead of its release run. Its figures
 are the detailed placement's own. The same stage of release 1.1 in R38
 read -38.1 ps, -1.42 ns and 13,976 um2, with 74 failing setup endpoints
 against R39's six.
+
+R40 and R41 are release runs of that RTL: each one ``make signoff``
+with the release bars from a clean checkout with an empty ``build/``. R40
+ran from commit b831fd5 and was ended by a stop of its machine during the
+route stage's detailed route; its figures are the global route's. R41 ran
+from commit e244e0f, which has b831fd5's RTL, flow and checks, and made
+release 1.3 (see its record). Every stage of R41 up to the point where R40
+ended printed R40's figures. R41's figures are sign-off's (hold at the
+fast corner), and its DRC figure is the ECO stage's detailed router's
+count after the reroute.
 
 R32 is a trial on R31's clock-tree database with
 ``flow/scripts/cts_rebalance.tcl``, before any repair; no stage ran it, and

@@ -11,21 +11,25 @@ full-stripe writes and partial updates, rebuilds lost lines and scrubs stripes, 
 
 ![Final layout of dumaguete_ec, cells coloured by unit](runs/layout.png)
 
-The final layout of release 1.2 from its release run R38 (release 1.1's layout of R36 with the ECO's four moved
-pins): the six 64x256 macros in one row across the middle, each buffer's low and high halves facing each other
-across a pair channel (P in the west, old data at the centre, Q in the east), the fault table at the west edge,
-and the tracker (dark blue) in the north band and in the gap east of the old-data pair.
+The final layout of release 1.3 from its release run R41: the six 64x256 macros in one row across the middle,
+each buffer's low and high halves facing each other across a pair channel (P in the west, old data at the
+centre, Q in the east), the fault table at the west edge, and the tracker (dark blue) in the north band and in
+the gap east of the old-data pair.
 
 ## Status
 
-The RTL in `rtl/` is release 1.2's with three faults of release 1.1's RTL mended (design review, findings F1 to
-F3), and with the second-beat interlocks taken out of `rtl/` itself rather than by the ECO patch: every REBUILD
-waits while a coefficient set is pending, the engine is configured only by a set that has arrived since
-CFG_VALID last rose, and the AHB-Lite slave holds `ahb_hreadyout` high in reset and answers a crossing access
-taken at edge 4 after a fabric reset. It is not laid out yet. CI passes on it (commit b831fd5: bench, coverage,
-mutants, proof, four-state simulation, the directed runs and the flow through global placement), and run R39
-took it through the placement stage at -3.3 ps. Its release run, one `make signoff` from a clean checkout, lays
-it out and signs it off; until then the layout figures below are those of releases 1.2 and 1.1.
+Release 1.3 is the RTL in `rtl/`, laid out and signed off. It is the commit tagged `release-1.3`, e244e0f, and run
+R41 built it: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an
+empty `build/` (`runs/r41_release.rst`). Its RTL is release 1.2's with the second-beat interlocks taken out in
+`rtl/` itself rather than by the ECO patch, and with three faults of release 1.1's RTL mended (design review,
+findings F1 to F3): every REBUILD waits while a coefficient set is pending, the engine is configured only by a set
+that has arrived since CFG_VALID last rose, and the AHB-Lite slave holds `ahb_hreadyout` high in reset and answers
+a crossing access taken at edge 4 after a fabric reset. R41 laid it out with release 1.1's floorplan, clock-tree
+structure and flow, and its sign-off ended **SIGNOFF PASS** under the release bars (30 checks passed; frozen,
+antenna, rebuilt and levels not applicable, with their reasons). Every project check passed: the Murphi models, the
+proof, the four-state simulation, the four directed runs, the floorplan and scan check, the scan shift simulation,
+the layout checks (`core_clk` at 370.4 ps latest and 37.4 ps of skew at the slow corner) and the views check. The
+layout has none of release 1.2's 26 cells without function.
 
 Release 1.2 is the commit tagged `release-1.2`, 4a04fe2, and run R38 built it: one `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty `build/` (`runs/r38_release.rst`).
@@ -57,42 +61,42 @@ specification defines it.
 ## Targets and measured results
 
 The figures of release 1.0 are from run R31 at commit 6d3c898, those of release 1.1 from run R36 at commit
-6079fc3, and those of release 1.2 from run R38 at commit 4a04fe2; release 1.2's sign-off of release 1.1's
-rebuilt database gave every figure of the release 1.1 column again. The current RTL is not laid out; its column
-gives what CI measured on commit b831fd5. Figures that rest on the SRAM macros' typical-only timing view or on
-their assumed 4 mW are estimates.
+6079fc3, those of release 1.2 from run R38 at commit 4a04fe2 (its sign-off of release 1.1's rebuilt database gave
+every figure of the release 1.1 column again), and those of release 1.3 from run R41 at commit e244e0f. Figures
+that rest on the SRAM macros' typical-only timing view or on their assumed 4 mW are estimates.
 
-| target | specification | release 1.0 (R31) | release 1.1 (R36) | release 1.2 (R38) | current RTL (CI) |
+| target | specification | release 1.0 (R31) | release 1.1 (R36) | release 1.2 (R38) | release 1.3 (R41) |
 |---|---|---|---|---|---|
-| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) | the same | not laid out |
-| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) | the same | not laid out |
-| detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) | 0 in the functional ECO's window (four passes), on release 1.1's layout | not laid out |
-| routing, lvs, drc (sign-off) | pass | pass | pass | pass | not laid out |
-| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) | the same | not laid out |
-| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) | the same | not laid out |
-| clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps | the same | not laid out |
-| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) | the same | not laid out |
-| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF | the same | not laid out |
-| die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same | the same | the same outline at the floorplan |
-| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) | the same | 52.00% (floorplan check) |
-| SLVT share | at most 32% of cells | 5.27% | 3.37% | the same | not laid out |
+| setup at SS, 833 ps | slack 0 | +4.7 ps (TT +116.7 ps, FF +168.4 ps) | +5.3 ps (TT +132.8 ps, FF +191.7 ps) | the same | +6.3 ps (TT +122.2 ps, FF +185.4 ps) |
+| hold at FF | slack 0 | +5.4 ps (SS +14.2 ps, TT +9.9 ps) | +2.0 ps (SS +8.6 ps, TT +6.7 ps) | the same | +6.1 ps (SS +14.5 ps, TT +13.1 ps) |
+| detailed routing | no violation | 0 after the route stage (five passes) and after the ECO stage's reroute (five passes) | 0 after the route stage and after the ECO stage's reroute (six passes each) | 0 in the functional ECO's window (four passes), on release 1.1's layout | 0 after the route stage (seven passes) and after the ECO stage's reroute (eight passes) |
+| routing, lvs, drc (sign-off) | pass | pass | pass | pass | pass |
+| clock insertion at SS | 400 ps | **507.6 ps, missed** (381.2 / 419.6 / 507.6 ps earliest / mean / latest) | 378.1 ps (335.2 / 352.6 / 378.1 ps) | the same | 370.4 ps (333.0 / 348.5 / 370.4 ps) |
+| clock skew at SS | 60 ps | **126.4 ps, missed** (FF 104.5 ps) | 42.9 ps (FF 29.4 ps) | the same | 37.4 ps (FF 31.1 ps) |
+| clock-pin slew at TT | 60 ps | 38.2 ps | 46.2 ps | the same | 38.7 ps |
+| signal slew | 320 ps | none over at any corner (worst 305.8 ps at SS) | none over at any corner (worst 282.6 ps at SS) | the same | none over at any corner (worst 276.6 ps at SS, 292.9 ps at FF) |
+| port-register skew | 41.65 ps | 35.5 ps at SS, 33.6 ps at TT, 33.7 ps at FF | 16.4 ps at SS, 12.7 ps at TT, 12.2 ps at FF | the same | 14.6 ps at SS, 12.6 ps at TT, 11.3 ps at FF |
+| die area | at most 47,001 um2 | 47,000.7 um2 (434.106 x 108.270 um, 4.009:1) | the same | the same | the same |
+| utilization at the floorplan | 52% | 51.78% (56.38% in the final layout) | 51.78% (55.15% in the final layout) | the same | 52.00% (55.31% in the final layout) |
+| SLVT share | at most 32% of cells | 5.27% | 3.37% | the same | 3.22% |
 | sustained workload | one line every 64/`LANES` cycles | 501 lines per 1,000 cycles (bar 500 at 32 lanes) | the same | the same | the same |
-| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same | the same | the same |
+| rebuild latency | at most 9 cycles | 8 (bench and directed run `rebuild_stall`) | the same | the same | 8 (bench and directed run `rebuild_stall`) |
 | line and branch coverage | 90% | 100% of 1,162 lines and 450 branches | the same | 100% of 1,162 lines and 446 branches | 100% of 1,163 lines and 449 branches |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | the same | the same, with the same five survivors | 26 of 30, 18 of 20 (six survivors, see open items) |
-| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) | 99.7 mW (estimate; 99.667 against 99.666 mW) | not laid out |
-| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) | the same | not laid out |
-| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass | pass (equivalence against the resynthesized patched RTL) | not run (after synthesis and layout) |
-| scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same | the same | 32 chains stitched at global placement (floorplan and scan check) |
-| hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass | pass | not laid out |
-| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same | not run in R38 (no `rumur` then); the same model files pass on their own afterwards with the same counts | not run (CI does not run them) |
+| power at the sustained workload | sign-off | 105.5 mW (estimate; each SRAM macro counted at its Liberty power plus 4 mW) | 99.7 mW (estimate; clock network 16.6 mW against 22.0 mW) | 99.7 mW (estimate; 99.667 against 99.666 mW) | 99.9 mW (estimate; 99.94 mW, clock network 16.8 mW) |
+| IR drop | 3% per rail | 1.47% VDD, 1.37% VSS (estimate) | 1.47% VDD, 1.36% VSS (estimate) | the same | 1.47% VDD, 1.36% VSS (estimate) |
+| size, structure, equivalence, netlist against RTL, gate-level simulation, crossings | sign-off checks | pass | pass | pass (equivalence against the resynthesized patched RTL) | pass |
+| scan | full scan, 32 chains | shift simulation passes through all 32 chains | the same | the same | shift simulation passes through all 32 chains |
+| hand-off views | Liberty per corner against STA, LEF pins against DEF | pass (views check) | pass | pass | pass (views check) |
+| Murphi models | pass | pass (1,924,659 and 1,137,726 states) | the same | not run in R38 (no `rumur` then); the same model files pass on their own afterwards with the same counts | pass (1,924,659 and 1,137,726 states) |
 | frozen layout (ECO) | no change but the ECO's | - | - | pass: 0 cells added, removed, resized or moved, 6 nets rerouted | - |
 | second-beat proof | - | - | - | 15 of 15 properties proved by k-induction (release 1.1's RTL) | 17 of 17 properties proved by k-induction |
-| directed runs | - | `rebuild_stall` | the same | the same | `rebuild_stall`, `coef_pending`, `cfg_valid_load` and `ahb_reset` pass, and each of the last three fails under its `[[fault]]` |
+| directed runs | - | `rebuild_stall` | the same | the same | `rebuild_stall`, `coef_pending`, `cfg_valid_load` and `ahb_reset` pass, and each of the last three fails under its `[[fault]]` (sign-off's faults check) |
 
 Against release 1.0, release 1.1 has 2,431 clock-tree cells instead of 4,797 (no dummy loads in `core_clk`'s
 tree, 1,368 clock-gate copies), 4,366 hold buffers instead of 8,177, 14,952 um2 of cells instead of 15,499 and
-93,403 standard cells instead of 99,118 (`runs/r36_release.rst`); release 1.2 keeps them.
+93,403 standard cells instead of 99,118 (`runs/r36_release.rst`); release 1.2 keeps them. Release 1.3 has 2,451
+clock-tree cells, 4,074 hold buffers, 15,023.1 um2 of cells and 94,216 standard cells (`runs/r41_release.rst`).
 
 ## Tools
 
@@ -104,10 +108,10 @@ proof, Verilator 5, Icarus Verilog 13, Python 3 with pytest, and rumur for the M
 ## Use
 
 Make `build/` a link to a folder outside the checkout before running the flow; nothing under it is committed.
-A whole `make signoff` took 4 h 12 min at `NUM_CORES=8` for release 1.1 in R36 (3 h 1 min of flow stages, 18 min
-of views and checks, 55 min of sign-off), and 5 h 22 min for release 1.2 in R38, with the ECO and its sign-off and
-with other runs sharing the machine. The detailed router's peak is about 40 GB in the route and ECO stages,
-so nothing else should run beside it.
+A whole `make signoff` took 4 h 38 min at `NUM_CORES=8` for release 1.3 in R41 (3 h 22 min of flow stages, 19 min of
+views and checks, 57 min of sign-off), 4 h 12 min for release 1.1 in R36, and 5 h 22 min for release 1.2 in R38,
+with the ECO and its sign-off and with other runs sharing the machine. The detailed router's peak is about 40 to
+43 GB in the route and ECO stages, so nothing else should run beside it.
 
 | command | what it does |
 |---|---|
@@ -140,31 +144,30 @@ CFG_VALID rise sends, and the AHB-Lite slave in and after a fabric reset). Each 
 
 ## Open items
 
-- The SRAMs are clocked 64.8 ps ahead of the registers' mean at the slow corner (R31: 44.3 ps), and the tree does
-  not bound that lead; setup and hold on the macros' paths pass at every corner (design review, finding C6).
-- Hold at the fast corner is +2.0 ps in R36's sign-off. The ECO stage repairs hold to 8 ps before its reroute, and
-  after it swaps SLVT cells back to LVT only below 2 ps (on the flow's own timing), so the margin is thin.
-- The RTL has changed since release 1.2 and is not laid out yet: the second-beat interlocks are taken out in
-  `rtl/` itself, and three faults of release 1.1's RTL are mended (design review, findings F1 to F3). Its bench,
-  coverage, mutants, proof, four-state simulation, directed runs and flow through global placement pass in CI;
-  everything after global placement, and sign-off, waits for the next release run.
+- The SRAMs are clocked 64.0 ps ahead of the registers' mean at the slow corner in R41 (R36: 64.8 ps, R31:
+  44.3 ps), and the tree does not bound that lead; setup and hold on the macros' paths pass at every corner (design review, finding C6).
+- Hold at the fast corner is +6.1 ps in R41's sign-off (release 1.1: +2.0 ps). The ECO stage repairs hold to 8 ps
+  before its reroute, and after it swaps SLVT cells back to LVT only below 2 ps (on the flow's own timing), so the
+  margin is thin.
 - Release 1.2 is a metal-only ECO, so it leaves 26 cells without function in place: the OR5 and the AND3 that
   formed the interlock terms and the three 6-bit slot comparators of the removed `locked_read` (15 XOR2, 6 OR4,
-  2 NAND2 and an inverter). They still load `held_slot` and the S1 to S3 slots (design review, finding E1). A
-  layout of the current RTL has none of them.
+  2 NAND2 and an inverter). They still load `held_slot` and the S1 to S3 slots (design review, finding E1).
+  Release 1.3, laid out from the RTL, has none of them.
 - The block has no spare cells: its only tie cells are the three `TIEHIx1` of the reset synchronizers. The
   release 1.2 ECO needed no new logic; a later metal-only change that does is not possible on this base, which is
-  why the mended RTL goes through a new layout.
+  why the mended RTL went through a new layout (release 1.3).
 - At 64 lanes (not the chosen width) two rebuilds completing on consecutive cycles behind three queued lines take
   ten cycles by analysis (specification section 9).
-- Six mutants of the current RTL survive the sign-off bench (26 of 30 and 18 of 20 caught, above the bars; CI
-  on commit 83ccfeb). Five are those analysed before as not observable at the ports (`runs/r05_synthesis_view.rst`,
+- Six mutants of the RTL survive the sign-off bench (26 of 30 and 18 of 20 caught, above the bars; R41's sign-off). Five are those analysed before as not observable at the ports (`runs/r05_synthesis_view.rst`,
   `runs/r08_place_32.rst`); one changes `rsp_data` only while `rsp_valid` is low, and the bench does not check
   data without valid. The sixth takes the automatic coefficient load's hold of accesses from the CTRL write until
   the load starts; the sign-off bench, which stays as it is, does not pipeline a write behind the CTRL write. The
   directed run `cfg_valid_load` catches it (the `[[fault]]` `tests/faults/load_holds_after_start.patch`).
+- `runs/signoff.csv`, against which sign-off's record check compares the main figures, still holds release 1.1's
+  figures as R38 measured them; R41's lie within the check's tolerances (for example power 99.94 against 99.67 mW,
+  hold slack 6.1 against 2.0 ps). A sign-off with `--record` renews it.
 - `flow/scripts/timing_triage.py` reads Tcl results from openroad's Python without checking them for errors; it
   is a triage aid, not a check.
 - The platform's extraction rules hold one corner, so one SPEF serves every timing corner; the SRAM macros have
-  typical-only views, and sign-off adds the assumed 4 mW to each macro's own Liberty power (99.7 mW in all in R36;
-  76.1 mW with the macros at 4 mW alone).
+  typical-only views, and sign-off adds the assumed 4 mW to each macro's own Liberty power (99.9 mW in all in R41;
+  76.4 mW with the macros at 4 mW alone).
