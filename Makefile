@@ -129,7 +129,7 @@ $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan signoff-early model bench xprop directed test signoff handoff check-views clean
+.PHONY: tools check-floorplan signoff-early model bench xprop directed test signoff handoff check-views clean
 
 # The checks judge the globally placed database unless told otherwise
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
@@ -141,7 +141,37 @@ check-floorplan: global-place
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/$(DESIGN).early
 
-model:
+# The tools that make signoff uses. Those that come from the distribution's
+# packages (command:package) are installed when missing and the user is root;
+# the others belong to the machine. Any tool still missing stops the target
+# at once, before hours of flow.
+PACKAGE_TOOLS ?= rumur:rumur gcc:gcc timeout:coreutils
+MACHINE_TOOLS ?= signoff openroad yosys sby yices-smt2 verilator iverilog klayout python3 patch
+
+tools:
+	@missing=""; \
+	for entry in $(PACKAGE_TOOLS); do \
+	  command -v "$${entry%%:*}" > /dev/null || missing="$$missing $${entry#*:}"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  if [ "$$(id -u)" = 0 ]; then \
+	    echo "tools: installing$$missing"; \
+	    apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq --no-install-recommends $$missing > /dev/null \
+	      || { echo "tools: FAIL: apt-get could not install$$missing"; exit 1; }; \
+	  else \
+	    echo "tools: FAIL: missing packages$$missing (apt-get install$$missing as root)"; exit 1; \
+	  fi; \
+	fi; \
+	status=0; \
+	for entry in $(PACKAGE_TOOLS); do \
+	  command -v "$${entry%%:*}" > /dev/null || { echo "tools: FAIL: $${entry%%:*} not found after installing $${entry#*:}"; status=1; }; \
+	done; \
+	for tool in $(MACHINE_TOOLS); do \
+	  command -v "$$tool" > /dev/null || { echo "tools: FAIL: $$tool not found (a tool of the machine, not a package)"; status=1; }; \
+	done; \
+	exit $$status
+
+model: tools
 	model/run_models.sh
 
 bench:
@@ -152,7 +182,8 @@ xprop:
 
 # Directed runs of the bench and of small benches of their own, kept outside
 # the sign-off bench, which holds at most twelve runs
-DIRECTED = tests/run_rebuild_stall.sh tests/run_coef_pending.sh tests/run_cfg_valid_load.sh tests/run_ahb_reset.sh
+DIRECTED = tests/run_rebuild_stall.sh tests/run_coef_pending.sh tests/run_cfg_valid_load.sh tests/run_ahb_reset.sh \
+           tests/run_stripe_match.sh
 
 directed:
 	for run in $(DIRECTED); do $$run; done
@@ -181,7 +212,7 @@ CHECKS = build/checks
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-signoff: final handoff
+signoff: tools final handoff
 	mkdir -p $(CHECKS)
 	status=0; \
 	$(MAKE) --no-print-directory model || status=1; \

@@ -129,3 +129,10 @@ says    = "ahb_reset: FAIL"
 patch   = "tests/faults/load_holds_after_start.patch"
 command = "tests/run_cfg_valid_load.sh"
 says    = "cfg_valid_load: FAIL"
+
+# The stripe match of a request that arrives while no request leaves the head
+# must compare all 32 address bits; the stripe-match run must fail without bit 31
+[[fault]]
+patch   = "tests/faults/held_match_drops_addr_bit31.patch"
+command = "tests/run_stripe_match.sh"
+says    = "stripe_match: FAIL"
