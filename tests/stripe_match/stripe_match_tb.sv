@@ -500,6 +500,7 @@ module stripe_match_tb #(
   localparam bit [7:0] TAG_FIRST  = 8'h01;
   localparam bit [7:0] TAG_SECOND = 8'h02;
   localparam bit [7:0] TAG_THIRD  = 8'h03;
+  localparam bit [7:0] TAG_FOURTH = 8'h04;
   localparam int       SCRUB_READS = 8;
   localparam int       WAIT_CYCLES = 60;
   localparam int       ANSWER_CYCLES = 150;
@@ -633,6 +634,100 @@ module stripe_match_tb #(
     repeat (10) @(posedge core_clk);
   endtask
 
+  // A scrub of a with its returns held and, gap cycles after it is taken, a
+  // scrub of b, without waiting for a's reads: b arrives while a waits at
+  // the head, or in the cycle in which a leaves it, or after
+  task automatic stream_case(bit [31:0] a, bit [31:0] b, int gap);
+    longint release_cycle;
+    start_case($sformatf("stream %08h then %08h, gap %0d", a, b, gap));
+    release_limit[a] = 0;
+    send_scrub(TAG_FIRST, a);
+    repeat (gap) @(posedge core_clk);
+    send_scrub(TAG_SECOND, b);
+    if (a == b) begin
+      repeat (WAIT_CYCLES) @(posedge core_clk);
+      check(reads_issued(a) == SCRUB_READS,
+            $sformatf("%s: %0d reads of the stripe while the first scrub was live, expected %0d",
+                      case_name, reads_issued(a), SCRUB_READS));
+      check(find_response(TAG_SECOND) < 0,
+            $sformatf("%s: second scrub of the same stripe answered while the first was live", case_name));
+    end else begin
+      wait_response(TAG_SECOND, ANSWER_CYCLES);
+      check(find_response(TAG_SECOND) >= 0,
+            $sformatf("%s: scrub of another stripe waited %0d cycles behind a live slot",
+                      case_name, ANSWER_CYCLES));
+      check(reads_issued(a) == SCRUB_READS,
+            $sformatf("%s: first scrub issued %0d reads, expected %0d", case_name, reads_issued(a), SCRUB_READS));
+    end
+    release_cycle = cycle;
+    release_limit.delete(a);
+    wait_response(TAG_FIRST, ANSWER_CYCLES);
+    wait_response(TAG_SECOND, ANSWER_CYCLES);
+    check_ok(TAG_FIRST, "first scrub");
+    check_ok(TAG_SECOND, "second scrub");
+    if (a == b) begin
+      check_after(TAG_FIRST, TAG_SECOND, "second scrub of the same stripe answered first");
+      check(read_cycle(a, SCRUB_READS) > release_cycle,
+            $sformatf("%s: second scrub's first read at cycle %0d, returns released at cycle %0d",
+                      case_name, read_cycle(a, SCRUB_READS), release_cycle));
+    end else begin
+      check_after(TAG_SECOND, TAG_FIRST, "first scrub answered before the scrub of another stripe");
+    end
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // As behind_case with the ingress full: a waiting scrub of a at the head,
+  // a scrub of c (a stripe of its own) and a scrub of b behind it. When the
+  // head leaves, b is the entry two behind it.
+  task automatic deep_case(bit [31:0] a, bit [31:0] b, bit [31:0] c);
+    start_case($sformatf("ingress full: %08h, %08h, %08h, then %08h", a, a, c, b));
+    release_limit[a] = 0;
+    send_scrub(TAG_FIRST, a);
+    wait_reads(a, SCRUB_READS, 100);
+    send_scrub(TAG_SECOND, a);
+    send_scrub(TAG_THIRD, c);
+    send_scrub(TAG_FOURTH, b);
+    repeat (WAIT_CYCLES) @(posedge core_clk);
+    check(reads_issued(a) == SCRUB_READS && reads_issued(b) == (a == b ? SCRUB_READS : 0)
+          && reads_issued(c) == 0,
+          $sformatf("%s: reads issued behind the waiting head", case_name));
+    check(responses.size() == 0, $sformatf("%s: %0d responses while the first scrub was live",
+                                           case_name, responses.size()));
+
+    // The first's reads return, the second's are held
+    release_limit[a] = SCRUB_READS;
+    wait_response(TAG_FIRST, ANSWER_CYCLES);
+    check_ok(TAG_FIRST, "first scrub");
+    wait_response(TAG_THIRD, ANSWER_CYCLES);
+    check_ok(TAG_THIRD, "scrub of the third stripe");
+    check(reads_issued(a) == 2 * SCRUB_READS,
+          $sformatf("%s: second scrub issued %0d reads after the first was answered",
+                    case_name, reads_issued(a) - SCRUB_READS));
+    if (a == b) begin
+      repeat (WAIT_CYCLES) @(posedge core_clk);
+      check(reads_issued(a) == 2 * SCRUB_READS,
+            $sformatf("%s: fourth scrub of the same stripe issued reads while the second was live", case_name));
+      check(find_response(TAG_FOURTH) < 0,
+            $sformatf("%s: fourth scrub of the same stripe answered while the second was live", case_name));
+    end else begin
+      wait_response(TAG_FOURTH, ANSWER_CYCLES);
+      check(find_response(TAG_FOURTH) >= 0,
+            $sformatf("%s: scrub of another stripe waited %0d cycles behind a live slot",
+                      case_name, ANSWER_CYCLES));
+      check(find_response(TAG_SECOND) < 0,
+            $sformatf("%s: second scrub answered while its returns were held", case_name));
+    end
+    release_limit.delete(a);
+    wait_response(TAG_SECOND, ANSWER_CYCLES);
+    wait_response(TAG_FOURTH, ANSWER_CYCLES);
+    check_ok(TAG_SECOND, "second scrub");
+    check_ok(TAG_FOURTH, "fourth scrub");
+    check_after(TAG_FIRST, TAG_SECOND, "second scrub answered before the first");
+    if (a == b)
+      check_after(TAG_SECOND, TAG_FOURTH, "fourth scrub of the same stripe answered before the second");
+    repeat (10) @(posedge core_clk);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -676,7 +771,10 @@ module stripe_match_tb #(
         for (int j = 0; j < 2; j++) begin
           for (int gap = 0; gap < 5; gap++)
             pair_case(stripes[i], stripes[j], gap);
+          for (int gap = 0; gap < 5; gap++)
+            stream_case(stripes[i], stripes[j], gap);
           behind_case(stripes[i], stripes[j]);
+          deep_case(stripes[i], stripes[j], base ^ 32'h00F0_0F00);
         end
       if (failures != count_at_bit)
         $display("stripe_match_tb: address bit %0d: %0d checks failed", k, failures - count_at_bit);
