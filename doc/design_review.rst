@@ -29,7 +29,9 @@ decision, and proved the patched tracker equal to release 1.1's at 64
 lanes. No fault was found in the patch, the proof or the edits. Rows F1 to
 F3 are faults of release 1.1's RTL found after release 1.2 was prepared; each
 is covered by a directed run that fails on release 1.1's RTL and passes on
-the mended RTL.
+the mended RTL. Row V1 is a gap of the verification plan found after release
+1.3: a fault of the RTL that no test could show. The RTL has no fault there,
+and the directed run that covers the gap fails under the fault.
 Each row below gives the failing case, its
 severity, the fix in the design as built, and the test or run that covers it.
 Bench runs are named by their ``test`` plusarg.
@@ -240,4 +242,13 @@ F3    minor     ``ahb_hreadyout`` was 0 in a        ``ahb_hreadyout`` is 1 in   
                 ERROR, since the fabric reset
                 cleared the synchronizer of the
                 core reset pin.
+V1    minor     No test varied the high bits of a   None in the RTL. The directed   directed run
+                stripe address: the bench's         run ``stripe_match`` sends      ``stripe_match``
+                stripes have them clear, so a       SCRUBs of stripes that differ   and its ``[[fault]]``
+                stripe match that dropped bit 31    in one address bit from a
+                of a held ingress entry passed      live one, for each of the 32
+                every test, though a request of     bits, and fails with that bit
+                that stripe then started beside a   dropped.
+                live slot of it (rule 2 of
+                specification section 4.2).
 ====  ========  ==================================  ==============================  ============================

@@ -1198,6 +1198,14 @@ layout checks               4:1 outline, 52% utilization at the floorplan, SLVT
                             delay and skew (section 2.3) at each corner
 floorplan and scan check    macro row and orientations, keep-outs, pin edges,
                             routing layers, chains traced from port to port
+directed runs               ``rebuild_stall`` on the bench; ``coef_pending``,
+                            ``cfg_valid_load``, ``ahb_reset`` and
+                            ``stripe_match`` on benches of their own, each with
+                            a deliberate fault under which it must fail;
+                            ``stripe_match`` holds one stripe's slot live and
+                            checks rule 2 of section 4.2 against stripes that
+                            differ from it in one address bit, for each of the
+                            32 bits
 ==========================  ====================================================
 
 13 As built

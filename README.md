@@ -102,8 +102,10 @@ clock-tree cells, 4,074 hold buffers, 15,023.1 um2 of cells and 94,216 standard 
 
 The project needs the installed `signoff` command (the sign-off of every check: `signoff help`),
 OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with `read_slang`, SBY with Yices for the
-proof, Verilator 5, Icarus Verilog 13, Python 3 with pytest, and rumur for the Murphi models
-(`apt-get install rumur`; CI does not run the models).
+proof, Verilator 5, Icarus Verilog 13, Python 3 with pytest, and rumur with gcc for the Murphi models (CI does not run
+the models). `make tools`, which `make model` and `make signoff` run first, installs the distribution's packages
+`rumur`, `gcc` and `coreutils` with `apt-get` when their commands are missing and the user is root, checks that
+the machine's own tools are there, and fails at once, before any flow stage, when one is still missing.
 
 ## Use
 
@@ -117,16 +119,22 @@ with the ECO and its sign-off and with other runs sharing the machine. The detai
 |---|---|
 | `make test` | the test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the interlock proof, the directed runs beside the flow through global placement, `signoff run --early` and the floorplan and scan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each restarts from the previous stage's database and is redone when the content of its inputs changes |
-| `make signoff` | everything from a clean checkout: the block's database and views, the Murphi models, the proof, the four-state simulation, the directed runs, the floorplan and scan check, the scan shift simulation, the layout checks, the views check and `signoff run`; it fails if any of them fails |
+| `make tools` | installs the packaged tools that are missing (root only) and fails if any tool is missing |
+| `make signoff` | `make tools`, then everything from a clean checkout: the block's database and views, the Murphi models, the proof, the four-state simulation, the directed runs, the floorplan and scan check, the scan shift simulation, the layout checks, the views check and `signoff run`; it fails if any of them fails |
 | `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF, netlists with and without physical cells, SPEF and SDC per mode under `build/handoff/` |
 | `make check-views` | each Liberty view against timing of the routed database, and the LEF's pins against the final DEF |
 | `make model`, `make bench`, `make xprop`, `make directed` | the Murphi models, the testbench through `signoff`, the four-state simulation, the directed runs |
 
 The directed runs stand beside the sign-off bench, which holds at most twelve runs: `rebuild_stall` (the
-rebuild latency behind a stalled UPDATE seed, on the bench), and `coef_pending`, `cfg_valid_load` and `ahb_reset`
-on small benches of their own under `tests/` (a REBUILD behind a pending coefficient set, the configuration that a
-CFG_VALID rise sends, and the AHB-Lite slave in and after a fabric reset). Each of the last three has a
-`[[fault]]` in `signoff/dumaguete_ec.toml` under which it must fail.
+rebuild latency behind a stalled UPDATE seed, on the bench), and `coef_pending`, `cfg_valid_load`, `ahb_reset` and
+`stripe_match` on small benches of their own under `tests/` (a REBUILD behind a pending coefficient set, the
+configuration that a CFG_VALID rise sends, the AHB-Lite slave in and after a fabric reset, and the stripe match
+of specification section 4.2, rule 2, on each of the 32 address bits). `stripe_match` holds the returns of one
+stripe so that its slot stays live, and sends SCRUBs of the same stripe or of one that differs from it in one
+address bit: zero to four cycles after its reads or after its request, behind a head that waits, and two behind
+a head that waits with the ingress full. A SCRUB must wait exactly when its own stripe is live (1,536 cases and
+11,784 checks at 32 lanes). Each of the last four has a `[[fault]]` in `signoff/dumaguete_ec.toml` under
+which it must fail.
 
 ## Repository
 
@@ -163,6 +171,12 @@ CFG_VALID rise sends, and the AHB-Lite slave in and after a fabric reset). Each 
   data without valid. The sixth takes the automatic coefficient load's hold of accesses from the CTRL write until
   the load starts; the sign-off bench, which stays as it is, does not pipeline a write behind the CTRL write. The
   directed run `cfg_valid_load` catches it (the `[[fault]]` `tests/faults/load_holds_after_start.patch`).
+- The sign-off bench, which is locked and stays as it is, uses stripe addresses whose high bits are clear, so it
+  cannot see a stripe match that ignores them: with the stripe match of a held ingress entry cut to 31 bits
+  (`tests/faults/held_match_drops_addr_bit31.patch`) its 16 runs all pass. The directed run `stripe_match` catches
+  that fault, and bit 31 cut in the same way from the match of an entry that follows a leaving head, from the 64
+  slot comparators, or from the compare of the head with the entry behind it; it is not part of sign-off's
+  mutants or coverage, which run on the bench alone.
 - `runs/signoff.csv`, against which sign-off's record check compares the main figures, still holds release 1.1's
   figures as R38 measured them; R41's lie within the check's tolerances (for example power 99.94 against 99.67 mW,
   hold slack 6.1 against 2.0 ps). A sign-off with `--record` renews it.
