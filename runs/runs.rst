@@ -51,6 +51,7 @@ R38    4a04fe2    32      ECO final     +5.3       0.0         +2.0    0        
 R39    83ccfeb    32      placement     -3.3       -0.004      -9.4    \-        \-      14,065 (placed)
 R40    b831fd5    32      route         \-         \-          \-      0         \-      \-
 R41    e244e0f    32      final         +6.3       0.0         +6.1    0         0       15,023 (final)
+R42    d069d72    32      ECO           +5.8       0.0         +8.0    0         0       \-
 =====  =========  ======  ============  =========  ==========  ======  ========  ======  =========================
 
 Records: ``r01_first_synthesis.rst``, ``r02_place_64.rst``,
@@ -129,3 +130,21 @@ R29 and R30 also began at the ECO stage from R27's routed database and ran throu
 the final stage, the project's checks and sign-off in one ``make signoff``;
 their figures are sign-off's (hold at the fast corner), and their DRC figure is
 the ECO stage's detailed router's count after the reroute.
+
+R42 ran ``make signoff NUM_CORES=8`` (without the release bars) from a clean
+checkout of commit d069d72 with an empty ``build/``, the first commit with
+``make tools`` and the directed run ``stripe_match``; its RTL, flow and
+constraints are release 1.3's. It was stopped during the ECO stage's
+reroute and gave no sign-off verdict and no exit code. Up to there every
+figure equals R41's: 84,448 cells after synthesis, 3,215 hold buffers in
+the clock-tree stage, 80 hold buffers and 1,305,441 um of wire with no
+overflow in the global route, detailed-route passes of 34,570, 5,966, 4,436,
+168, 2, 2 and 0 violations, and the ECO stage's edits (before: -42.4 ps setup
+and -9.4 ps hold; 128 drivers for slew, 328 cells to SLVT; edited: +5.8 ps
+setup and +8.0 ps hold on the route stage's extracted wires, which are its
+row's figures). This machine ran the stages slower than R41's: global
+placement 17 min, clock tree 34 min, global route 29 min, detailed route
+112 min (R41: 11, 17, 17 and 65). ``make tools`` found every tool: rumur had
+been installed on the machine by an earlier run of the same ``make tools``,
+which found it missing.
+

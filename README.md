@@ -31,6 +31,14 @@ proof, the four-state simulation, the four directed runs, the floorplan and scan
 the layout checks (`core_clk` at 370.4 ps latest and 37.4 ps of skew at the slow corner) and the views check. The
 layout has none of release 1.2's 26 cells without function.
 
+The commits after release 1.3 change no RTL, constraint or flow file. They add `make tools`, which installs the
+Murphi models' packaged tools when they are missing (a `make signoff` on a machine without `rumur` had printed
+SIGNOFF PASS and still exited 2, since the models could not run), and the directed run `stripe_match`, which checks
+the stripe match of specification section 4.2 on every address bit and fails under a `[[fault]]` that the
+sign-off bench cannot see (open items). CI's test command passed on commit d069d72 in an empty environment. Run
+R42, a `make signoff` from a clean checkout of d069d72, reproduced every figure of R41 up to the ECO stage's
+reroute and was stopped there (`runs/runs.rst`), so no whole `make signoff` of these commits has ended yet.
+
 Release 1.2 is the commit tagged `release-1.2`, 4a04fe2, and run R38 built it: one `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--release` from a clean checkout of that commit with an empty `build/` (`runs/r38_release.rst`).
 It is release 1.1's layout with the two write-back interlocks of second beats in S0 (specification sections 5.4
